@@ -168,3 +168,13 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 79,938 cells, 70.5%
      - r08_release.rst
+   * - R18
+     - reproduction in a later session: clean ``make signoff`` at the
+       release bars and ``make handoff`` with its trials, commit ``dd7fef6``
+     - 28.9 (extracted)
+     - 0
+     - 16.1
+     - 0
+     - 0
+     - 79,938 cells, 70.5%
+     - r08_release.rst

@@ -286,3 +286,27 @@ slower, 44.8 ps of setup and 37.5 ps of hold off flat timing), in
 
 CI (.ci/run with an empty HOME and six threads) passed on a fresh clone of
 the release commit in 9 min 39 s.
+
+Reproduction
+------------
+
+R18 repeated R17 in a later session (15 cores, 47 GB, no other job beside
+it) on a fresh clone of commit ``dd7fef6``, which changes only documents after the release commit:
+``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` (42 min 49 s, exit
+code 0), then ``make handoff handoff-trial handoff-trial-fails
+NUM_CORES=8`` (3 min 38 s, exit code 0). The sign-off command was version
+1.6d, as for R17.
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 144 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vavau_doa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every recorded figure matched R16's record (setup slack 0.028882 ns, hold
+slack 0.016086 ns, 3.8772e5 um of wire, 150.87 mW), every own check passed
+with R17's figures, and both trials gave R17's worst differences by
+interface to the hundredth of a picosecond, and failed on their spoiled
+views as in R17. Each check of the report took longer than in R17 (slack
+309 s against 153 s, drc 1,842 s against 980 s) on the same inputs; the
+cause of the slower wall time was not looked into.

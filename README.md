@@ -96,4 +96,6 @@ signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-trial
 handoff-trial-fails` on a clean checkout of that commit with an empty build
 folder (`runs/r08_release.rst`). It gave SIGNOFF PASS with 30 checks
 passed, 10 of 10 faults caught and the record matched, and built and tried
-every view. CI passed on the same commit in 9 min 39 s.
+every view. CI passed on the same commit in 9 min 39 s. Run R18 repeated
+both on commit `dd7fef6` (documents only after the release) in a later
+session, with SIGNOFF PASS, the record matched and the same trial figures.
