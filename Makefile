@@ -98,7 +98,8 @@ timing: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/corner_libs.env
 	$(call stage_timing,3_place,0,placement,$(FLOW_SDC),3_place_timing.rpt)
 
 # Clock tree, with timing repair on the propagated clocks
-CTS_SCRIPTS = flow/clock_tree.tcl flow/clock_repair.tcl flow/clock_balance.tcl
+CTS_SCRIPTS = flow/clock_tree.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/scan_restitch.tcl \
+  flow/scan_hold.tcl
 
 cts: $(FLOW_BUILD)/4_cts.def
 
@@ -131,7 +132,7 @@ $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_1_grt.def
 
 # Clock skew repair on the routed layout, by threshold swaps of clock cells
 ECO_SETUP_FLOOR ?= 10
-ECO_HOLD_FLOOR ?= 5
+ECO_HOLD_FLOOR ?= 8
 ECO_ROUNDS ?= 100
 
 eco: $(FLOW_BUILD)/5_eco.def

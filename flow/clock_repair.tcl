@@ -75,6 +75,13 @@ unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 unset_path_exceptions -hold -from [get_ports rst_core_n]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports rst_core_n]
+
+# Aim the repair further at the beam-scan accumulators: their loop sets the
+# clock, and the plan keeps them at the slack of release 1.0 or better. The
+# extra setup uncertainty at their clock pins holds only in the flow's
+# repairs; sign-off reads the constraints as written.
+set_clock_uncertainty -setup [expr {20 + $::env(LOOP_SETUP_EXTRA)}] \
+  [get_pins -of_objects [get_cells -hierarchical *accumulator*] -filter "name == CLK"]
 estimate_parasitics -placement
 
 # Match the regions' arrivals: delay and sizing at each region's input move
@@ -126,9 +133,34 @@ while {$core_arrival - [mean_clock_arrival hclk slow] > $::env(CLOCK_BALANCE_MAR
 puts [format "Clock repair: hclk delayed by %d buffers, mean arrival %.1f ps against %.1f ps of clk_core" \
   $delays [mean_clock_arrival hclk slow] $core_arrival]
 
-# Repair slew and load, then setup and hold at both corners
+# Stitch the chains again by leaf group now that the tree stands
+source $::env(FLOW_DIR)/scan_restitch.tcl
+source $::env(FLOW_DIR)/supply_connect.tcl
+estimate_parasitics -placement
+
+# Keep the restitched, balanced tree before any repair, for the hold
+# diagnosis (scripts/hold_endpoints.tcl)
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+
+# Repair slew and load, pad the scan links that miss hold on their own
+# branches, then repair setup and hold at both corners
 repair_design_helper
+estimate_parasitics -placement
+# Free the kit's hold buffers for this stage's hold repair and padding; the
+# global-route stage bars them again with the other fractional drive cells
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
+source $::env(FLOW_DIR)/scan_hold.tcl
 repair_timing_helper
+
+# Hold once more with scan_en held at 0, as the functional mode has it: with
+# the enable constant, the sum arcs of some full adders time up to 16 ps
+# faster (run R19), which the view with the enable free does not see. The
+# global-route repair keeps this view.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -121,7 +121,22 @@ export CLOCK_SWAP_ROUNDS = 150
 # spread). The fast corner keeps 20 ps of hold in hand for the flat
 # sign-off and the routed parasitics.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 11
+# Extra setup uncertainty at the accumulators' clock pins, in the repairs only
+export LOOP_SETUP_EXTRA = 65
+
+# Chains stitched again by leaf clock group once the tree stands, with the
+# skew of a hop into a later-clocked group priced in um of distance for each
+# ps; SI pins that miss hold are padded on their own branch up to the hold
+# margin plus the headroom for the change to global-route parasitics
+export SCAN_SKEW_WEIGHT = 4
+export SCAN_HOLD_HEADROOM = 3
+export SCAN_HOLD_BUFFER = HB2xp67_ASAP7_75t_L
+# The kit's hold buffers, which the platform bars with its other fractional
+# drive cells to ease congestion, are freed for the hold repair after the
+# tree only; they give 1.3 to 1.7 times a buffer's delay for the same area
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export SCAN_HOLD_ROUNDS = 6
 
 # Global routing: layer adjustments and clock layers are set just before it,
 # so that the placer does not read them
