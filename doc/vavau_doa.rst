@@ -459,11 +459,35 @@ macros are never gated.
 Scan
 ~~~~
 
-The design has full scan in eight chains balanced to within one flop,
-stitched by placement. A chain that passes from one clock domain to the
-other does so once, through a lock-up latch. No chain ends on the first
-stage of a synchroniser. The scan ports stand in the RTL, with scan_out tied
-low until the chains are stitched.
+The design has full scan in eight chains balanced to within one flop. A
+chain that passes from one clock domain to the other does so once, through
+a lock-up latch. No chain ends on the first stage of a synchroniser. The
+scan ports stand in the RTL, with scan_out tied low until the chains are
+stitched.
+
+The chains are stitched twice. After global placement a serpentine through
+bands of the core links the flops, so that placement and its repair see
+scan wires. Once the clock tree stands and its regions are matched, every
+link is taken apart and the chains are stitched again for hold in shift
+mode:
+
+- the flops of one leaf clock net (a leaf group, 24 flops or fewer) follow
+  each other, nearest first, so that a link inside a group sees almost no
+  skew;
+- from a group's last flop the walk goes on to the group with the least
+  distance plus 4 um for each ps by which that group's latest flop would be
+  clocked later than the launching flop, so that links across groups run
+  from the later-clocked flop to the earlier one where the layout allows;
+- the hclk flops come first, so that one lock-up latch serves at the one
+  change of domain;
+- the eight chains are cut from the one order, and a chain that would end
+  on a synchroniser's first stage swaps its last two flops.
+
+In run R19 the walk crossed 459 times between clk_core groups; 207 of these
+hops went into a later-clocked flop, by 5.8 ps at most. Before any repair,
+the SI pins under the hold margin of 11 ps fell from 1,339 with the first
+stitching to 93 (R17's and R19's layouts after the tree, the repair's view
+at FF).
 
 Floorplan
 ---------
@@ -580,7 +604,9 @@ Once the layout is routed, a scripted repair stage repeats the threshold
 swaps on the extracted parasitics. An SLVT cell has the footprint and pins
 of its LVT twin, so every wire stays as routed and the parasitics stay
 valid. A swap is taken only where setup at SS stays above 10 ps and hold at
-FF above 5 ps, or where they already were.
+FF above 8 ps, or where they already were: 8 ps is the most by which the
+flow's extracted hold slack lay above sign-off's at any endpoint of release
+1.0's layout (hold repair, below).
 
 The tree is budgeted at 30 ps of skew over every sink of a clock, the SRAM
 clock pins included, and at most half a clk_core period (339 ps) of
@@ -594,8 +620,131 @@ early arrival faster than the late one at the same pin, by 13.7 ps on the
 branch of one configuration register in run R8.
 
 After the tree the constraints are read again, so that the port budgets
-count from the propagated clock, and setup and hold are repaired at both
-corners with a hold margin of 20 ps.
+count from the propagated clock, the chains are stitched again (Scan), and
+setup and hold are repaired at both corners as the next section gives.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 1.0 repaired hold at FF with a margin of 20 ps that was never
+derived, and ended with 11,287 hold buffers, 14% of its cells, nine in ten of
+them on scan links. Release 1.1 keeps the RTL, the outline and every target
+and derives the margin from the flow's correlation with sign-off.
+
+The endpoints (scripts/hold_endpoints.tcl, with the flow's repair view:
+scan_en free, the hold checks between the domains restored) of release 1.0's
+layout after the tree and before any repair, at FF, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - under 0 ps
+     - under 20 ps
+     - median of those under 20 ps: data path, skew, hold time, uncertainty
+   * - scan SI
+     - 10,910
+     - 167
+     - 7,659
+     - 32.4, +3.8, 6.1, 8.0 ps
+   * - SRAM inputs
+     - 1,028
+     - 747
+     - 1,020
+     - 66.2, +15.0, 50.0, 8.0 ps
+   * - functional D
+     - 10,883
+     - 175
+     - 355
+     - 42.3, +16.1, 5.5, 8.0 ps (mostly the detection inputs, whose
+       launch is the port)
+   * - scan enable, ports, clock gates, lock-up latch
+     - 11,125
+     - 1
+     - 1
+     -
+
+A scan link without skew has a median of 18.4 ps of hold slack, under the
+old margin of 20 ps: the margin, not the skew, put a buffer on nearly every
+link. 7,181 of the 7,655 links under it had their capture clocked later
+than their launch, since the first stitching knew no tree.
+
+Correlation on release 1.0's layout (run R18, a clean rebuild of R17), per
+endpoint, sign-off's slack at FF less the flow's
+(scripts/hold_correlation.py against the sign-off run's per-endpoint
+slack, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's figure
+     - endpoints
+     - mean
+     - 1st permille
+     - least
+   * - final stage, the flow's own extraction
+     - 23,026
+     - +0.1 ps
+     - -7.0 ps
+     - -7.6 ps
+   * - global route, the last repair's estimate, endpoints under 30 ps
+     - 10,644
+     - -0.3 ps
+     - -6.2 ps
+     - -10.5 ps
+   * - after the tree, placement estimate, endpoints under 30 ps
+     - 11,405
+     - +0.4 ps
+     - -7.2 ps
+     - -13.7 ps
+
+The flow is thus no pessimistic side: it matches sign-off on average
+(correlation 0.997 at the final stage) and lies up to 7.6 ps above it at
+single endpoints. The worst slacks of 7.3 ps (flow) and 16.1 ps (sign-off)
+that release 1.0 reported belong to different endpoints. The margins follow:
+
+- the repair after the tree and the repair on global-route parasitics aim
+  at 11 ps (HOLD_SLACK_MARGIN): where global route gave 11 ps, sign-off was
+  at least 0.5 ps;
+- the routed skew repair keeps hold at FF at 8 ps or above on the flow's
+  extraction, the most by which that extraction lay above sign-off;
+- the scan links are padded to 14 ps, 3 ps above the margin, since from the
+  tree to global route a link's slack fell by up to 3.4 ps in the first
+  percentile (8,362 links under 30 ps), so that the global-route repair
+  finds them met and puts no delay at a flop's output.
+
+The 8 ps hold uncertainty of the specification stays in the constraints on
+top of these margins.
+
+The repair works at the cause:
+
+- the chains are stitched again by leaf group once the tree stands (Scan);
+- each SI pin under 14 ps at FF gets a hold buffer in front of it alone,
+  round by round (flow/scan_hold.tcl), so that no hold delay sits at a
+  flop's QN, which also drives logic; the stock repair then sees only
+  functional endpoints;
+- for that repair after the tree the kit's hold buffers (HB1xp67 to
+  HB4xp67) are freed. The platform bars them with every other fractional
+  drive cell to ease congestion; at FF they give 1.3 to 1.7 times the delay
+  of a BUFx2 or BUFx4 for the same area. In run R21 the router placed and
+  routed 1,479 of them with no violation and no overflow; the global-route
+  repair bars them again;
+- the repair after the tree runs once more with scan_en held at 0, as the
+  functional mode has it: with the enable constant, the sum arcs of some
+  full adders time up to 16 ps faster (run R19), which the view with the
+  enable free does not see;
+- the beam-scan accumulators get 65 ps more setup uncertainty in the flow's
+  repairs only, so that their loop keeps release 1.0's slack of 75.4 ps at
+  SS or more; sign-off reads the constraints as written.
+
+Own checks hold the result: the hold buffers of the final layout are
+counted by the endpoints that they serve (at most 5,600,
+scripts/count_hold_buffers.py), no functional setup path of the
+scan_accumulator or lane_running_best group passes a hold buffer
+(scripts/check_loop_hold_buffers.tcl), and the two groups' setup at SS in
+the flow's final report stays at release 1.0's 75.4 and 59.0 ps or above
+(scripts/check_loop_slack.py).
 
 Power grid
 ~~~~~~~~~~

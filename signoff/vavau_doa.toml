@@ -32,7 +32,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after global placement"
+reason = "the scan chains are stitched after global placement, and again by leaf clock group once the clock tree stands"
 
 # Power over the saturated part of the workload run
 [power]
@@ -106,14 +106,14 @@ name = "chain_cut"
 build = "sh scripts/faults/cut_chain.sh"
 command = "make check-chains"
 says = "FAIL chain_balance"
-needs = ["build/flow/results/asap7/vavau_doa/base/3_place.odb"]
+needs = ["build/flow/results/asap7/vavau_doa/base/6_final.odb"]
 
 [[fault]]
 name = "scan_netlist_cut"
 build = "sh scripts/faults/cut_scan_netlist.sh"
 command = "make check-scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/flow/results/asap7/vavau_doa/base/3_place.odb"]
+needs = ["build/flow/results/asap7/vavau_doa/base/6_final.odb"]
 
 [[fault]]
 name = "fill_entry_unreset"
@@ -165,3 +165,41 @@ command = "make handoff-trial-ss"
 says = "FAULT m_axis_res_tvalid"
 needs = ["build/handoff/vavau_doa_ss.lib", "build/handoff/trial/top.v", "build/handoff/trial/flat_ss.tsv", "build/flow/corner_libs.env"]
 release = true
+
+# Release 1.1: area and power recovered from the hold repair on the frozen
+# RTL and outline (plan, hold repair). The bars are release 1.0's figures
+# (run R17) or better; the hold-buffer count and the loop groups' slack are
+# own checks (make checks), since the sign-off does not measure them.
+[[goal]]
+figure = "cell_area_um2"
+max = 10800
+
+[[goal]]
+figure = "power_mw"
+max = 150.4
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.028882
+
+# Own checks of release 1.1's targets
+[[fault]]
+name = "hold_buffers_added"
+build = "python3 scripts/faults/add_hold_buffers.py"
+command = "make check-hold-buffers"
+says = "FAIL hold_buffers"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "loop_slack_lowered"
+build = "sh scripts/faults/lower_loop_slack.sh"
+command = "make check-loop-slack"
+says = "FAIL loop_slack: scan_accumulator"
+needs = ["build/flow/6_final_timing.rpt"]
+
+[[fault]]
+name = "loop_hold_buffer_added"
+build = "make --no-print-directory spoil-loop-hold"
+command = "make check-loop-hold-buffers"
+says = "FAIL loop_hold_buffers"
+needs = ["build/flow/results/asap7/vavau_doa/base/6_final.odb", "build/flow/6_final.spef", "build/flow/corner_libs.env"]
