@@ -35,7 +35,7 @@ $(HANDOFF)/check_%.log: $(HANDOFF)/vavau_doa_%.lib $(HANDOFF)/vavau_doa_%.spef $
 	grep '^handoff:' $@.run
 	mv $@.run $@
 
-# Copy the layout, netlist and constraints as signed off
+# Copy the layout and netlist as signed off
 $(HANDOFF)/vavau_doa.gds: $(FLOW_BUILD)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
@@ -44,13 +44,23 @@ $(HANDOFF)/vavau_doa.v: $(FLOW_BUILD)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_BUILD)/final.v $@
 
-$(HANDOFF)/vavau_doa.sdc: $(FLOW_SDC)
+# Write each constraint set without the sign-off helper, with the reference
+# register of every port budget named as chosen on the final layout at both
+# corners
+define standalone_sdc
 	mkdir -p $(HANDOFF)
-	cp $< $@
+	set -a; . $(FLOW_BUILD)/corner_libs.env; set +a; \
+	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_BUILD)/6_final.spef HANDOFF_SDC=$(1) HANDOFF_OUTPUT=$(2) \
+	  $(ROUTER_EXE) -threads $(HANDOFF_THREADS) -no_init -exit flow/handoff_sdc.tcl > $(3) 2>&1 \
+	  || (grep '^handoff:' $(3); exit 1)
+	grep '^handoff:' $(3)
+endef
 
-$(HANDOFF)/vavau_doa_shift.sdc: $(FLOW_SHIFT_SDC)
-	mkdir -p $(HANDOFF)
-	cp $< $@
+$(HANDOFF)/vavau_doa.sdc: $(FLOW_SDC) $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/corner_libs.env flow/handoff_sdc.tcl
+	$(call standalone_sdc,$(FLOW_SDC),$@,$(HANDOFF)/sdc.log)
+
+$(HANDOFF)/vavau_doa_shift.sdc: $(FLOW_SHIFT_SDC) $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/corner_libs.env flow/handoff_sdc.tcl
+	$(call standalone_sdc,$(FLOW_SHIFT_SDC),$@,$(HANDOFF)/sdc_shift.log)
 
 # Abstract with the pins and supply straps
 $(HANDOFF)/vavau_doa.lef: $(FLOW_BUILD)/final.gds flow/handoff_abstract.tcl
@@ -62,8 +72,7 @@ $(HANDOFF)/vavau_doa.lef: $(FLOW_BUILD)/final.gds flow/handoff_abstract.tcl
 # The timing models count the clock port's driving cell into every arc
 # unless the constraints leave it out, so they are written from a copy
 # without set_driving_cell.
-$(HANDOFF)/vavau_doa_model.sdc: $(FLOW_SDC)
-	mkdir -p $(HANDOFF)
+$(HANDOFF)/vavau_doa_model.sdc: $(HANDOFF)/vavau_doa.sdc
 	sed '/set_driving_cell/d' $< > $@
 
 # Extract and model one corner a session, so that no view takes another

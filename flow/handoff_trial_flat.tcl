@@ -9,17 +9,40 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design vavau_doa
 read_spef $::env(HANDOFF_SPEF)
 
+# Note the reference register that each clock's input delays count from
+set reference {}
+proc noted_input_delay {args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at >= 0} {
+    set clock [get_name [get_clocks [lindex $args [lsearch -exact $args -clock]+1]]]
+    dict set ::reference $clock [lindex $args $at+1]
+  }
+  ::sta::set_input_delay {*}$args
+}
+rename ::set_input_delay {}
+interp alias {} ::set_input_delay {} noted_input_delay
+
 # Constrain with the functional constraints, with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 puts "handoff: flat timing of the final netlist at $::env(HANDOFF_CORNER)"
 
+# Time the design before any arrival is read. OpenSTA 3.1.0 crashes when
+# get_property asks for an arrival before the first timing update, and a
+# timing update ahead of read_sdc leaves the port loads out of later delays.
+worst_slack -max
+
 # Record the arrival at each clock's reference register, early and late.
 # The port budgets count from these, so a top that stands in for the
 # block's neighbours clocks its registers there.
+foreach clock [lmap found [all_clocks] {get_name $found}] {
+  if {![dict exists $reference $clock]} {
+    puts "handoff: FAULT the constraints give $clock no reference register"
+    exit 1
+  }
+}
 set table [open $::env(HANDOFF_TABLE) w]
-foreach {key pin} [array get ::clock_arrival::chosen] {
-  set clock [lindex [split $key ,] 0]
+dict for {clock pin} $reference {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   puts $table [join [list reference $clock $early $late] \t]

@@ -30,9 +30,17 @@ close $channel
 # budgets count from the reference register, and the model's arcs count
 # from the clock pin, so this stands for a top whose registers are clocked
 # where the block's are. The flat arrival includes the clock port's
-# driver, which the top also puts ahead of the pin.
+# driver, which the top also puts ahead of the pin. The block's clock pin
+# stands in for the reference register, which lies inside the model.
+proc block_clock_pin {clock} {
+  return [get_pins u_block/[get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+}
+
+# Time the top before each arrival is read. OpenSTA 3.1.0 crashes when
+# get_property asks for an arrival before the first timing update.
 proc insertion_delay {clock side} {
-  set pin [get_pins u_block/[get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+  worst_slack -max
+  set pin [block_clock_pin $clock]
   lassign [dict get $::reference $clock] early late
   if {$side eq "-max"} {
     return [expr {$late - [get_property $pin arrival_max_rise]}]
@@ -44,6 +52,7 @@ proc shifted_delay {command sign args} {
   set clock ""
   set sides {}
   set words {}
+  set referenced 0
   for {set index 0} {$index < [llength $args]} {incr index} {
     set word [lindex $args $index]
     switch -- $word {
@@ -55,6 +64,10 @@ proc shifted_delay {command sign args} {
       -min {
         lappend sides $word
       }
+      -reference_pin {
+        incr index
+        set referenced 1
+      }
       default {
         lappend words $word
       }
@@ -62,6 +75,9 @@ proc shifted_delay {command sign args} {
   }
   if {$sides eq ""} {
     set sides {-max -min}
+  }
+  if {$referenced} {
+    set words [linsert $words end-2 -reference_pin [block_clock_pin $clock]]
   }
   set delay [lindex $words end-1]
   foreach side $sides {
@@ -78,6 +94,10 @@ interp alias {} ::set_output_delay {} shifted_delay set_output_delay -1
 # no slack
 rename ::group_path {}
 proc ::group_path {args} {}
+
+# Silence the warning for the port delays' reference registers, which lie
+# inside the model. shifted_delay puts the block's clock pin in their place.
+suppress_msg 363
 
 # Constrain the top with the block's functional constraints. Their cell
 # derates stand for the top's own, which apply to the model's delay arcs as
