@@ -9,9 +9,12 @@ behaviour are given in the interface specification (Vavau-DOA interface
 specification, section Ports), and the floorplan and clock tree in the plan
 (Vavau-DOA implementation plan, sections Floorplan and Clock tree).
 
-Every figure in these notes comes from the release run R17 (Vavau-DOA runs,
-R17: release 1.0), a clean build of the release commit, unless it names
-another run.
+Every figure in these notes comes from the release run R23 (Vavau-DOA runs,
+R19 to R23: hold-repair recovery and release 1.1), a clean build of the
+release commit, unless it names another run. Release 1.1 has the RTL,
+outline, pins, ports and constraints of release 1.0; its layout has 2,036
+hold buffers where release 1.0 had 11,287, and its delivered constraints
+stand alone (section What the top must constrain).
 
 Instantiation
 -------------
@@ -81,20 +84,20 @@ so that neither model takes the other corner's delays.
      - FF, 0.77 V, 0 C, as at SS, leakage 2.417 mW
    * - parasitics
      - vavau_doa_ss.spef, vavau_doa_ff.spef
-     - 73.1 MB each
+     - 65.8 MB each
      - extracted from the routed layout, for flat timing of the top
    * - constraints
      - vavau_doa.sdc, vavau_doa_shift.sdc
      - 4 kB, 2 kB
      - the functional and scan shift constraints, as the block was closed
-       against them
+       against them, standing alone (section What the top must constrain)
 
 The target checks the views as it builds them and stops on a fault. The
 abstract must hold a pin for every port of the netlist on that port's edge,
 and both supply pins. Each timing model must read in OpenSTA and have a pin
 for every port. Each SPEF must read back onto the netlist with parasitics
-on every driver that has a load: 86,967 nets read back at each corner, and
-the 235 drivers without parasitics drive nothing (unread carry and sum
+on every driver that has a load: 77,848 nets read back at each corner, and
+the 234 drivers without parasitics drive nothing (unread carry and sum
 outputs of adders, and the unused read data bits 48 to 63 of the pair
 banks).
 
@@ -147,34 +150,39 @@ nothing but the views and the kit.
      - hold, FF
    * - detection stream
      - 163
-     - -1.53 ps (s_axis_det_tlast)
-     - +1.13 ps (s_axis_det_tuser[10])
-     - -1.02 ps (s_axis_det_tuser[10])
-     - +1.20 ps (s_axis_det_tuser[10])
+     - -5.55 ps (s_axis_det_tlast)
+     - -2.74 ps (s_axis_det_tlast)
+     - -2.77 ps (s_axis_det_tlast)
+     - +1.35 ps (s_axis_det_tuser[10])
    * - results
      - 162
-     - +0.45 ps (m_axis_res_tdata[90])
-     - -8.31 ps (m_axis_res_tready)
-     - -0.45 ps (m_axis_res_tdata[58])
-     - -0.29 ps (m_axis_res_tuser[27])
+     - +0.62 ps (m_axis_res_tdata[38])
+     - -8.59 ps (m_axis_res_tready)
+     - -0.48 ps (m_axis_res_tdata[115])
+     - -0.30 ps (m_axis_res_tuser[12])
    * - AHB-Lite
      - 90
-     - -5.15 ps (ahb_hwdata[6])
-     - -5.21 ps (ahb_hready)
-     - -4.57 ps (ahb_hwdata[31])
-     - +4.03 ps (ahb_hwdata[23])
+     - -3.36 ps (ahb_hwdata[6])
+     - +2.89 ps (ahb_hwdata[23])
+     - -4.19 ps (ahb_hwdata[23])
+     - +3.65 ps (ahb_hwdata[23])
    * - scan
      - 17
-     - -1.44 ps (scan_in[7])
-     - +1.43 ps (scan_in[7])
-     - -2.28 ps (scan_in[0])
-     - +2.16 ps (scan_in[7])
+     - -3.60 ps (scan_in[3])
+     - +4.62 ps (scan_in[3])
+     - -5.08 ps (scan_in[3])
+     - +4.84 ps (scan_in[3])
    * - resets
      - 2
-     - -0.14 ps (rst_core_n)
-     - -9.51 ps (ahb_hresetn)
-     - -0.09 ps (rst_core_n)
-     - -3.56 ps (ahb_hresetn)
+     - -0.16 ps (ahb_hresetn)
+     - -10.19 ps (ahb_hresetn)
+     - -0.09 ps (ahb_hresetn)
+     - -6.27 ps (ahb_hresetn)
+
+Release 1.0's worst differences were within 9.51 ps (hold of ahb_hresetn at
+SS); the trial then read the reference registers through the sign-off
+helper, one corner at a time, where it now reads the registers that the
+delivered constraints name, chosen with both corners loaded.
 
 A negative difference means the model is the more pessimistic. The
 tolerance of the comparison is 12 ps at both corners, derived from what the
@@ -190,14 +198,14 @@ trial must catch and what the Liberty format cannot hold:
   and edge, the worst over every register that the pin reaches, indexed
   by input slew and output load, where flat timing takes each path with
   its own slew and wire. The largest such difference in the release run is
-  9.5 ps (hold of ahb_hresetn at SS, where the model takes the rising edge
+  10.2 ps (hold of ahb_hresetn at SS, where the model takes the rising edge
   against the worst of 90 AHB registers), inside the tolerance.
 
 ``make handoff-trial-fails`` shows each trial failing once on a bad input:
 the abstract with s_axis_det_tvalid pulled 20 nm inside the west edge
 (scripts/faults/move_pin.sh), and the SS model with the arcs of
 m_axis_res_tvalid made 10% slower (scripts/faults/scale_arc.sh), which the
-comparison sees as 44.8 ps of setup and 37.5 ps of hold. Both are also
+comparison sees as 49.5 ps of setup and 41.3 ps of hold. Both are also
 faults of the sign-off configuration, run by ``signoff run --release``.
 
 Outline and pins
@@ -287,23 +295,23 @@ Clocks
    * - clk_core
      - 678 ps
      - 10 ns
-     - 220.4 to 246.5 ps
-     - 131.3 to 154.3 ps
-     - 9.6 / 15.1 ps
-     - 15.8 / 16.1 ps
+     - 222.1 to 247.7 ps
+     - 131.7 to 154.4 ps
+     - 10.0 / 16.1 ps
+     - 15.5 / 16.6 ps
    * - hclk
      - 2.5 ns
      - 10 ns
-     - 226.5 to 240.7 ps
-     - 135.8 to 142.3 ps
-     - 6.9 / 5.9 ps
-     - 2.9 / 2.3 ps
+     - 228.5 to 240.4 ps
+     - 136.1 to 142.3 ps
+     - 3.1 / 3.7 ps
+     - 2.2 / 2.1 ps
 
 These are the own clock tree check (``make check-clock-tree``) on the routed
 layout with the flow's extracted parasitics and without derates, over every
 register and SRAM clock pin. The top must budget the skew of each clock's
 late and early arrivals as above; the latest late arrival less the earliest
-early arrival (26.1 ps for clk_core at SS, 23.0 ps at FF) is what a single
+early arrival (25.6 ps for clk_core at SS, 22.7 ps at FF) is what a single
 path can see between two sinks across the two analyses. hclk is delayed at
 its pin to match clk_core, because the two clocks are in phase in shift
 mode.
@@ -319,14 +327,14 @@ register of the port budgets is:
      - SS
      - FF
    * - clk_core
-     - 208.3 to 245.3 ps
-     - 128.6 to 150.6 ps
+     - 210.9 to 244.0 ps
+     - 130.4 to 149.4 ps
    * - hclk
-     - 215.9 to 247.2 ps
-     - 128.8 to 146.6 ps
+     - 216.3 to 247.3 ps
+     - 129.1 to 146.6 ps
 
 Balance the top's tree so that the registers that talk to the block see the
-clock at the block's reference register, that is about 246 ps (clk_core) and
+clock at the block's reference register, that is about 244 ps (clk_core) and
 247 ps (hclk) after the block's clock pins at SS, late.
 
 Resets
@@ -423,9 +431,15 @@ adds no exception for them. It must constrain the following.
      - the budgets above, with drivers and loads no weaker than those of
        the block's constraints
 
-The delivered constraints source the sign-off command's SDC helper
-(/opt/signoff/sdc.tcl) for the reference register, so that helper must be
-installed where you time the block alone with them.
+The delivered constraints stand alone: flow/handoff_sdc.tcl writes them from
+the project's constraints, with the sign-off helper's reference lookup
+replaced by the register that it chose on the final layout with both SS and
+FF loaded: u_decision.u_fifo.entry_p1[0][0] for clk_core (217.8 to 254.0
+ps at SS in flat timing) and u_config.u_ahb.low_half[29] for hclk (218.9 to
+250.7 ps). The project's own constraints keep the helper, which picks the
+register afresh for each corner that sign-off times alone. In OpenSTA 3.1.0,
+time the design (report_checks, for example) after read_sdc and before you
+read an arrival with get_property, which otherwise crashes.
 
 Modes and scan
 --------------

@@ -783,8 +783,9 @@ Main figures and margins
      - none, the source's own pace
 
 Synthesis gives 66,721 cells at L = 4, 10,910 of them registers, and the
-flow ends with 79,945 standard cells after scan, the clock tree and timing
-repair, so L = 4 comes nearest the planned 80,000. Two lanes would give
+flow ended with 79,945 standard cells after scan, the clock tree and timing
+repair in the first pass, so L = 4 comes nearest the planned 80,000. With
+the hold repair of release 1.1 the flow ends with 70,817 (run R21). Two lanes would give
 about 40,000 cells.
 
 RTL freeze

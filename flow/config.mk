@@ -118,8 +118,9 @@ export CLOCK_SWAP_ROUNDS = 150
 # Repair margins in ps. The slow corner keeps 15 ps of setup in hand for
 # the routed skew repair, which spends setup on the latest branches (run
 # R15: 28.2 to 24.5 ps; with 5 ps, run R14 ended at 22.5 ps with a wider
-# spread). The fast corner keeps 20 ps of hold in hand for the flat
-# sign-off and the routed parasitics.
+# spread). The fast corner keeps 11 ps of hold in hand: on release 1.0's
+# layout, where the global-route estimate gave an endpoint under 30 ps,
+# sign-off's slack was at most 10.5 ps lower (plan, section Hold repair).
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 11
 # Extra setup uncertainty at the accumulators' clock pins, in the repairs only

@@ -178,3 +178,39 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 79,938 cells, 70.5%
      - r08_release.rst
+   * - R19
+     - GDS, chains stitched again by leaf group after the tree, scan links padded on their branch, hold margin 11 ps (not taken: 21 functional endpoints at 4.4 ps in the functional view)
+     - 26.4 (flow)
+     - 0
+     - 4.4 (flow)
+     - 0
+     - 0
+     - 71,670 cells, 68.2%, 2,928 hold buffers
+     - r09_hold_recovery.rst
+   * - R20
+     - GDS, hold repaired again with scan_en at 0, accumulators aimed higher in the repairs (not taken)
+     - 29.4 (extracted)
+     - 0
+     - 9.9 (extracted)
+     - 0
+     - 0
+     - 71,662 cells, 68.2%, 2,949 hold buffers
+     - r09_hold_recovery.rst
+   * - R21
+     - GDS, the kit's hold buffers for the repair after the tree (taken)
+     - 25.8 (flow)
+     - 0
+     - 11.0 (flow)
+     - 0
+     - 0
+     - 70,817 cells, 67.8%, 2,036 hold buffers
+     - r09_hold_recovery.rst
+   * - R22
+     - whole sign-off of R21's layout with the figures recorded (``--record``): SIGNOFF PASS, every own check passing
+     - 30.5 (extracted)
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 70,817 cells, 10,519 um2 cells
+     - r09_hold_recovery.rst

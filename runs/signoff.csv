@@ -4,17 +4,17 @@ vavau_doa,bench_latency_cycles,1078
 vavau_doa,bench_paced_cycles_per_detection,544
 vavau_doa,bench_power_from_ns,45530.1
 vavau_doa,bench_power_to_ns,56167.9
-vavau_doa,cell_area_um2,11261.8
+vavau_doa,cell_area_um2,10519.2
 vavau_doa,core_area_um2,27078.6
 vavau_doa,die_area_um2,28544.7
 vavau_doa,die_aspect_ratio,1.44808
 vavau_doa,excepted_endpoints,249
 vavau_doa,exceptions,9
-vavau_doa,hold_slack_ns,0.016086
+vavau_doa,hold_slack_ns,0.009407
 vavau_doa,max_delays_ns,5.056
 vavau_doa,period_ns,0.678
-vavau_doa,power_mw,150.866
-vavau_doa,setup_slack_ns,0.028882
+vavau_doa,power_mw,149.419
+vavau_doa,setup_slack_ns,0.030455
 vavau_doa,synth_cells,66703
 vavau_doa,timed_endpoints,56977
-vavau_doa,wire_length_um,387722
+vavau_doa,wire_length_um,355130

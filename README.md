@@ -8,49 +8,73 @@ of targets on a 128-bit AXI4-Stream port. Tables and the threshold are loaded
 over AHB-Lite. It is delivered as one flat ASAP7 hard macro with 18 SRAM
 macros, clocked at 1.475 GHz (678 ps) at the SS corner.
 
-![Routed layout, run R17 (release 1.0)](runs/layout.png)
+![Routed layout, run R21 (release 1.1)](runs/layout.png)
 
 ## Status
 
-Release 1.0 is signed off. The whole sign-off of the release run R17, a
-clean build of the release commit `b2446c0`, gives SIGNOFF PASS with the release bars
-(`signoff run --release`), and every own target check passes. Nothing stands
-in `signoff/pending`. The figures below come from R17 unless a row names
-another run; the run records are in `runs/` (Vavau-DOA runs), the figures of
-the sign-off in `runs/signoff.csv`, written by run R16 (`--record`) on
-commit `54d3189` and compared by R17.
+Release 1.1 is signed off. It keeps release 1.0's RTL, outline, limits and
+targets and recovers the area and power that release 1.0's hold repair
+spent. The whole sign-off of the release run R23, a clean build of the
+release commit, gives SIGNOFF PASS with the release bars (`signoff run
+--release`), and every own target check passes. Nothing stands in
+`signoff/pending`. The figures below come from R22 (`--record`, commit
+`ed06e45`, the layout of run R21), which R23 rebuilt and matched; the run
+records are in `runs/` (Vavau-DOA runs), the sign-off's figures in
+`runs/signoff.csv`.
 
-| target | specification | measured | run or test |
+| target | specification or plan | measured | run or test |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, both corners, both modes | SIGNOFF PASS at the release bars | R17 |
-| clock | 678 ps at SS | setup slack +28.9 ps at SS, +172.7 ps at FF (functional); +4.76 ns in shift mode | R17 |
-| hold | met at FF | +16.1 ps at FF, +40.0 ps at SS, both modes | R17 |
-| loop groups | scan_accumulator and lane_running_best closed at SS and FF | setup +75.4 and +59.0 ps at SS, +324.2 and +313.4 ps at FF; hold +47.1 and +49.2 ps at SS, +19.8 and +20.0 ps at FF | R17, own clock tree check |
+| sign-off | SIGNOFF PASS, both corners, both modes | SIGNOFF PASS at the release bars | R23 |
+| clock | 678 ps at SS | setup slack +30.5 ps at SS, +182.9 ps at FF (functional); +4.74 ns in shift mode | R22 |
+| hold | met at FF | +9.4 ps at FF, +28.2 ps at SS (functional), +22.1 ps at SS (shift) | R22 |
+| loop groups | scan_accumulator and lane_running_best closed, and at release 1.0's +75.4 and +59.0 ps at SS or better | setup +109.3 and +87.2 ps at SS, +345.2 and +331.1 ps at FF; hold +38.6 and +38.5 ps at SS, +14.1 and +13.8 ps at FF; no hold buffer on their functional paths | R21, own checks |
+| hold buffers (release 1.1) | at most 5,600 | 2,036 (release 1.0: 11,287) | R21, own check |
+| cell area (release 1.1) | at most 10,800 um2 | 10,519.2 um2 (release 1.0: 11,261.8) | R22, goal |
+| power (release 1.1) | at most 150.4 mW at TT on the workload | 149.42 mW (release 1.0: 150.87) | R22, goal |
 | throughput | at most 544 cycles a detection, sustained | 523 cycles (saturated workload) | bench run workload |
 | paced source | 544 cycles | 544 cycles (one beat every 136 cycles) | bench run paced |
 | latency | at most 1,100 cycles | 1,078 cycles (longest in the workload) | bench run workload |
 | resets | each reset alone, in mid-traffic, and with an access in the first cycle after it ends | all pass | bench runs core_reset, ahb_reset, first_after_reset, status_poll |
-| size | about 80,000 placed cells | 79,938 standard cells, 66,703 synthesized | R17 |
-| outline aspect | 1.3 to 1.6 | 1.448 (die 203.31 x 140.40 um, the frozen outline) | R17 |
-| starting utilisation | 66% | 65.8% at the floorplan, 70.5% at the end | R17, own check |
-| SLVT share | at most 25% of cells | 14.1% | R17, own check |
-| static IR drop | at most 3% per rail | 2.50% (17.5 mV) VDD, 1.85% VSS | R17 |
-| routing layers | signals on M1 to M7 | signals on M2 to M7, supply on M8 and M9 | R17 |
-| scan | 8 chains balanced within one flop | 1,364 or 1,363 flops each | R17, own check |
-| clock skew | 30 ps over all sinks (plan) | clk_core 9.6 ps (late) and 15.1 ps (early) at SS, 15.8 and 16.1 ps at FF | R17, own check |
-| insertion delay | at most 339 ps at SS (plan) | 246.5 ps clk_core, 240.7 ps hclk | R17, own check |
-| router DRC, overflow | none | 0 and 0 | R17 |
-| power | reported | 150.9 mW at TT on the workload | R17 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | R17 |
-| hand-off views | built and tried | LEF, GDS, Liberty SS and FF, netlist, SPEF, SDC; every pin reached, every port's model slack within 12 ps of flat timing | R17, `make handoff-trial` |
+| size | about 80,000 placed cells | 70,817 standard cells, 66,703 synthesized | R22 |
+| outline aspect | 1.3 to 1.6 | 1.448 (die 203.31 x 140.40 um, the frozen outline) | R22 |
+| starting utilisation | 66% | 65.8% at the floorplan, 67.8% at the end | R21, own check |
+| SLVT share | at most 25% of cells | 16.3% | R21, own check |
+| static IR drop | at most 3% per rail | 2.49% (17.4 mV) VDD | R22 |
+| routing layers | signals on M1 to M7 | signals on M2 to M7, supply on M8 and M9 | R22 |
+| scan | 8 chains balanced within one flop | 1,364 or 1,363 flops each, stitched by leaf clock group | R21, own check |
+| clock skew | 30 ps over all sinks (plan) | clk_core 10.0 ps (late) and 16.1 ps (early) at SS, 15.5 and 16.6 ps at FF | R21, own check |
+| insertion delay | at most 339 ps at SS (plan) | 247.7 ps clk_core, 240.4 ps hclk | R21, own check |
+| router DRC, overflow | none | 0 and 0 | R21 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | R22 |
+| hand-off views | built and tried | LEF, GDS, Liberty SS and FF, netlist, SPEF, SDC that stands alone; every pin reached, every port's model slack within 12 ps of flat timing | R23, `make handoff-trial` |
+
+What changed since release 1.0 (`runs/r09_hold_recovery.rst`; plan,
+sections Scan and Hold repair):
+
+* The chains are stitched again by leaf clock group once the clock tree
+  stands, scan links that miss hold are padded on their own branch, and the
+  hold margin is 11 ps instead of 20, derived from the flow's per-endpoint
+  correlation with sign-off on release 1.0's layout. The kit's hold buffers
+  serve the repair after the tree.
+* New own checks hold the hold-buffer count, the loop groups' setup and the
+  absence of hold buffers on their paths; the sign-off configuration has
+  goals for cell area, power and setup at SS. The chain and scan shift
+  checks read the routed database.
+* The delivered SDC needs no file outside the views.
 
 What stays open, and what was not done:
 
+* The 11 ps margin was derived from release 1.0's layout, where the flow's
+  global-route estimate lay at most 10.5 ps above sign-off near the margin;
+  on release 1.1's layout one such endpoint lay 13.2 ps above, on an
+  endpoint with slack to spare. Sign-off's least hold slack is +9.4 ps.
 * Two mutants survive the bench (a bridge synchroniser's reset in the core
   half, and the test enable of a lane clock gate). No legal input shows
   either; the tests tried and the reasons are in `runs/r08_release.rst`.
 * The SRAM macros have typical-only timing views, closed with 10% derates,
-  so paths through them are estimates; the GDS holds no SRAM layout.
+  so paths through them are estimates; the GDS holds no SRAM layout. The
+  SRAM inputs now hold most hold buffers (873 of 2,036), for their 50 ps
+  hold time.
 * The views were tried in a scratch top only (doc/integration.rst, section
   Not tried).
 
@@ -68,7 +92,7 @@ its asap7 platform, Yosys, Verilator, KLayout and Python 3.
 | `make flow` | floorplan, placement, clock tree, routing, the routed skew repair and GDS into `build/flow/` |
 | `make picture` | layout picture `build/flow/layout.png` |
 | `make check-floorplan` | holds the layout to the floorplan and scan targets |
-| `make checks` | scan shift simulation, four-state reset simulation, utilisation, clock tree, SLVT share and chain balance |
+| `make checks` | scan shift simulation, four-state reset simulation, utilisation, clock tree, SLVT share, chain balance, hold-buffer count and the loop groups' setup and hold buffers |
 | `make check-route` | the route gate: router DRC, unrouted nets, overflow, slack |
 | `make signoff` | the flow to GDS, the whole sign-off and the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars and builds the views first |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC into `build/handoff/`, each checked |
