@@ -214,3 +214,13 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 70,817 cells, 10,519 um2 cells
      - r09_hold_recovery.rst
+   * - R23
+     - release 1.1: clean ``make signoff`` at the release bars and
+       ``make handoff`` with its trials, commit ``95d7187``
+     - 30.5 (extracted)
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 70,817 cells, 10,519 um2 cells
+     - r09_hold_recovery.rst

@@ -133,6 +133,38 @@ margin was derived, on an endpoint that global route put above the margin;
 sign-off's least hold slack is +9.4 ps. The margin's bound rests on one
 layout's figures and is listed as open.
 
+R23: release 1.1
+----------------
+
+``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` on a fresh clone of
+the release commit ``95d7187`` (tagged ``v1.1``) with an empty build folder,
+47 min 43 s, exit code 0, then ``make handoff handoff-trial
+handoff-trial-fails NUM_CORES=8``, 3 min 15 s, exit code 0. CI ran beside it
+on four threads. Sign-off command version 1.6d.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 322 s
+   PASS  clocks       16 of 16 items passed, 1377 s
+   PASS  ir           2 of 2 items passed, 1828 s
+   PASS  gatesim      24 of 24 items passed, 1842 s
+   PASS  drc          3 of 3 items passed, 1943 s
+   PASS  mutants      2 of 2 items passed, 2059 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 217 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vavau_doa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure of its report equals R22's (104 of 104), and every own check
+gives R22's lines. The hand-off: 436 of 436 pins on their edges and 436
+stubs routed with 0 violations; 77,848 nets read back from each SPEF; the
+delivered SDC sources no file; the model against flat timing within
+10.19 ps at every port (hold of ahb_hresetn at SS), both trials failing on
+their spoiled views (the moved pin; m_axis_res_tvalid's arcs 10% slower,
+seen as -49.50 ps of setup and +41.25 ps of hold). The figures by interface
+are in the integration notes (section Trying the views).
+
 Before and after
 ----------------
 

@@ -15,8 +15,8 @@ macros, clocked at 1.475 GHz (678 ps) at the SS corner.
 Release 1.1 is signed off. It keeps release 1.0's RTL, outline, limits and
 targets and recovers the area and power that release 1.0's hold repair
 spent. The whole sign-off of the release run R23, a clean build of the
-release commit, gives SIGNOFF PASS with the release bars (`signoff run
---release`), and every own target check passes. Nothing stands in
+release commit `95d7187`, gives SIGNOFF PASS with the release bars
+(`signoff run --release`), and every own target check passes. Nothing stands in
 `signoff/pending`. The figures below come from R22 (`--record`, commit
 `ed06e45`, the layout of run R21), which R23 rebuilt and matched; the run
 records are in `runs/` (Vavau-DOA runs), the sign-off's figures in
@@ -113,9 +113,19 @@ netlist with the RTL. `build/` may be a link to a scratch folder.
 The implementation plan, the interface specification, the integration
 notes and the design review are in `doc/`.
 
+## Release 1.1
+
+Release 1.1 is commit `95d7187`, tagged `v1.1`, signed off by run R23: `make
+signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-trial
+handoff-trial-fails` on a clean checkout of that commit with an empty build
+folder (`runs/r09_hold_recovery.rst`). It gave SIGNOFF PASS with 30 checks
+passed, 13 of 13 faults caught, 8 of 8 goals met and the record matched, and
+built and tried every view. CI passed on commit `b1d565f` (the release and
+the tools' notes) in 24 min 45 s on four threads, beside the release run.
+
 ## Release 1.0
 
-Release 1.0 is commit `b2446c0`, tagged `v1.0`, signed off by run R17: `make
+Release 1.0 is commit `b2446c0`, tagged `v1.0` and still buildable from it, signed off by run R17: `make
 signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-trial
 handoff-trial-fails` on a clean checkout of that commit with an empty build
 folder (`runs/r08_release.rst`). It gave SIGNOFF PASS with 30 checks
