@@ -116,3 +116,31 @@ define CHECK_LAYOUT_EQUIVALENCE
 	  "log_file: 'eqcheck.log'" > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml$(if $(3),; test $$? -eq 1)
 endef
+
+# ECO 1: the patched copy synthesised by the same script, as the reference
+# of the change, and the separation unit alone, whose cells the ECO inserts
+ECO_SOURCE_DIR ?= build/eco/src
+ECO_SYNTH_DIR ?= build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/vavau_doa.v
+ECO_UNIT_NETLIST := $(ECO_SYNTH_DIR)/separation_unit.v
+ECO_UNIT_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,\
+  asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SOURCE_DIR)/patched
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@echo "synthesis of the patched vavau_doa into $(ECO_SYNTH_DIR)"
+	@$(SYNTH_EXE) $(ECO_SOURCE_DIR)/tools/synth.tcl $(ECO_SYNTH_DIR) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-04[02]|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+
+$(ECO_UNIT_NETLIST): $(ECO_SOURCE_DIR)/patched eco/separation_unit.sdc
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@echo "synthesis of the separation unit into $@"
+	@$(SYNTH_EXE) --top vavau_decision_separation $(addprefix --lib ,$(ECO_UNIT_LIBS)) \
+	  --dont-use '*x1p*_ASAP7_75t_L' --dont-use '*xp*_ASAP7_75t_L' --same-polarity --sdc eco/separation_unit.sdc \
+	  -o $@ $(ECO_SOURCE_DIR)/rtl/vavau_decision_separation.sv > $(ECO_SYNTH_DIR)/unit.log 2>&1 \
+	  || (tail -20 $(ECO_SYNTH_DIR)/unit.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(ECO_SYNTH_DIR)/unit.log
