@@ -208,6 +208,9 @@ include scripts/checks.mk
 # Hand-off views and their trial
 include flow/handoff.mk
 
+# ECO 1 on release 1.1's routed database
+include eco/eco.mk
+
 # Continuous integration: the function checks, the flow at full size to GDS,
 # the early constraint check on the placed DEF and the layout gates
 SIGNOFF_CONFIG := signoff/vavau_doa.toml
