@@ -211,9 +211,12 @@ include flow/handoff.mk
 # ECO 1 on release 1.1's routed database
 include eco/eco.mk
 
-# Continuous integration: the function checks, the flow at full size to GDS,
-# the early constraint check on the placed DEF and the layout gates
+# Continuous integration: the function checks of release 1.1 and of ECO 1,
+# the flow at full size to GDS, the early constraint check on the placed
+# DEF, the layout gates, and the ECO stages with their route gate and
+# equivalence
 SIGNOFF_CONFIG := signoff/vavau_doa.toml
+ECO_SIGNOFF_CONFIG := signoff/vavau_doa_eco1.toml
 CI_BUILD := build/ci
 
 .PHONY: ci signoff bumps
@@ -221,22 +224,31 @@ CI_BUILD := build/ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_BUILD)/function
 	python3 model/check_model.py
+	$(MAKE) --no-print-directory eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/eco_function
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def -j $(NUM_CORES) --out $(CI_BUILD)/early
 	$(MAKE) --no-print-directory check-route check-route-fails
 	$(MAKE) --no-print-directory equivalence equivalence-fails
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-check-route eco-equivalence
 
-# Whole sign-off from the netlist to GDS, then the own target checks; both
-# run to the end so that every miss is reported. SIGNOFF_FLAGS passes
-# --record or --release; a release run also builds the hand-off views and
-# the flat port timing first, since its faults spoil and try them.
+# Whole sign-off of release 1.1 and then of ECO 1, from the netlist to GDS,
+# each followed by its own target checks; all run to the end so that every
+# miss is reported. SIGNOFF_FLAGS passes --record or --release; a release
+# run also builds the hand-off views of both layouts and their trials
+# first, since its faults spoil and try them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds \
-  $(if $(filter --release,$(SIGNOFF_FLAGS)),$(HANDOFF_VIEWS) $(HANDOFF_TRIAL)/top.v $(HANDOFF_TRIAL)/flat_ss.tsv)
+RELEASE_RUN = $(filter --release,$(SIGNOFF_FLAGS))
+SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds $(ECO_WORK)/final.gds $(HANDOFF)/vavau_doa.lef \
+  $(if $(RELEASE_RUN),$(HANDOFF_VIEWS) $(HANDOFF_TRIAL)/top.v $(HANDOFF_TRIAL)/flat_ss.tsv)
 
 signoff: $(SIGNOFF_NEEDS)
+	$(MAKE) --no-print-directory $(if $(RELEASE_RUN),eco-handoff,eco-lefs)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-route || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-check-route eco-check-lef || status=1; \
 	exit $$status

@@ -17,7 +17,7 @@ ECO_CASES := separation separation_low
 ECO_FILL_REACH ?= 3
 
 .PHONY: eco-source eco-synth eco eco-insert eco-scan eco-repair eco-route eco-final eco-checks \
-  eco-check-route eco-check-lef eco-check-lef-fails eco-equivalence eco-signoff eco-picture
+  eco-check-route eco-check-lef eco-check-lef-fails eco-equivalence eco-picture
 
 # Patched copy of the RTL, testbench and model, with the new cases
 eco-source: $(ECO_SRC)/patched
@@ -154,10 +154,14 @@ ECO_HANDOFF := $(ECO_BUILD)/handoff
 ECO_HANDOFF_VARS = HANDOFF=$(ECO_HANDOFF) FLOW_BUILD=$(ECO_WORK) RESULTS=$(ECO_RESULTS) \
   -o $(ECO_WORK)/final.gds -o $(ECO_WORK)/corner_libs.env
 
-.PHONY: eco-handoff eco-handoff-trial-abstract eco-handoff-trial-ss
+.PHONY: eco-handoff eco-handoff-trial-abstract eco-handoff-trial-ss eco-lefs
 
 eco-handoff: | $(ECO_WORK)/final.gds
 	$(MAKE) --no-print-directory handoff handoff-trial handoff-trial-fails $(ECO_HANDOFF_VARS)
+
+# Both abstracts, for the comparison below
+eco-lefs: $(HANDOFF)/vavau_doa.lef | $(ECO_WORK)/final.gds
+	$(MAKE) --no-print-directory $(ECO_HANDOFF)/vavau_doa.lef $(ECO_HANDOFF_VARS)
 
 eco-handoff-trial-abstract eco-handoff-trial-ss: eco-handoff-trial-%:
 	$(MAKE) --no-print-directory handoff-trial-$* $(ECO_HANDOFF_VARS)

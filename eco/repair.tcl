@@ -67,6 +67,8 @@ proc slack_at {pin delay corner} {
 set target $::env(HOLD_SLACK_MARGIN)
 set setup_floor $::env(SETUP_SLACK_MARGIN)
 set inserted {}
+set setups {}
+set holds {}
 foreach iterm $endpoints {
   set pin [get_pins [$iterm getName]]
   set hold [slack_at $pin min fast]
@@ -87,9 +89,17 @@ foreach iterm $endpoints {
     lappend inserted [get_full_name $buffer]
     incr rounds
   }
-  puts [format "ECO repair: %s setup %.1f hold %.1f ps, %d hold buffers, then setup %.1f hold %.1f ps" \
-    [get_full_name $pin] $setup $hold $rounds [slack_at $pin max slow] [slack_at $pin min fast]]
+  if {$rounds > 0} {
+    puts [format "ECO repair: %s setup %.1f hold %.1f ps, %d hold buffers, then setup %.1f hold %.1f ps" \
+      [get_full_name $pin] $setup $hold $rounds [slack_at $pin max slow] [slack_at $pin min fast]]
+  }
+  lappend setups [list [slack_at $pin max slow] [get_full_name $pin]]
+  lappend holds [list [slack_at $pin min fast] [get_full_name $pin]]
 }
+lassign [lindex [lsort -real -index 0 $setups] 0] worst_setup setup_pin
+lassign [lindex [lsort -real -index 0 $holds] 0] worst_hold hold_pin
+puts [format "ECO repair: endpoints of the change at worst setup %.1f ps at SS (%s), hold %.1f ps at FF (%s)" \
+  $worst_setup $setup_pin $worst_hold $hold_pin]
 
 # SI pins of new and rewired links at the scan target, one scan hold buffer
 # a round, as the flow pads its links

@@ -159,3 +159,29 @@ max = 10800
 [[goal]]
 figure = "power_mw"
 max = 150.4
+
+# Own check of the ECO: its abstract equals release 1.1's
+[[fault]]
+name = "eco_abstract_pin_moved"
+build = "sh scripts/faults/move_pin.sh build/eco/handoff/vavau_doa.lef"
+command = "make eco-check-lef"
+says = "FAIL abstract"
+needs = ["build/handoff/vavau_doa.lef", "build/eco/handoff/vavau_doa.lef"]
+
+# Hand-off trials of the ECO's views, at a release: the views are built
+# before the sign-off
+[[fault]]
+name = "eco_abstract_trial_pin_moved"
+build = "sh scripts/faults/move_pin.sh build/eco/handoff/vavau_doa.lef"
+command = "make eco-handoff-trial-abstract"
+says = "FAULT pin s_axis_det_tvalid"
+needs = ["build/eco/handoff/vavau_doa.lef"]
+release = true
+
+[[fault]]
+name = "eco_model_arc_scaled"
+build = "sh scripts/faults/scale_arc.sh build/eco/handoff/vavau_doa_ss.lib"
+command = "make eco-handoff-trial-ss"
+says = "FAULT m_axis_res_tvalid"
+needs = ["build/eco/handoff/vavau_doa_ss.lib", "build/eco/handoff/trial/top.v", "build/eco/handoff/trial/flat_ss.tsv", "build/eco/flow/corner_libs.env"]
+release = true
