@@ -160,3 +160,79 @@ Second review
        changes only with the next update, which a write of CTRL or
        THRESHOLD sends.
      - ahb_reset (draining detections keep their T)
+
+ECO 1: minimum pair separation
+------------------------------
+
+The plan's section on ECO 1 was reviewed against the specification and the
+released design, looking for faults between its parts in ordinary
+operation, at limits and mode changes, and against the budgets. Runs R24 to
+R27 are in the run records (Vavau-DOA runs, section Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - The 12 new hclk flops can only join chain 0 ahead of the lock-up
+       latch, which makes chain 0 at least 1,376 flops against 1,365
+       elsewhere. Stitching all chains again instead takes every link apart
+       and deletes its hold padding, so the placement would not stay
+       frozen.
+     - high
+     - The new flops join the one order behind bit 15 of their registers,
+       the order is cut again into eight chains within one flop, and only
+       the links that differ are rewired. A link's padding moves with its
+       SI pin. New and rewired SI pins are padded in shift mode and in the
+       functional view.
+     - the chain balance check and the scan shift simulation on the ECO
+       layout (R26, 1,367 or 1,366 flops a chain, 46 links rewired); the
+       sign-off's frozen placement with no exception
+   * - DR-16
+     - Hanging the core copy of S on the nearest leaf clock net could put
+       it behind u_scan's clock gate. With the engine idle, THRESHOLD
+       (T = 0x0100, S = 8) is written, T loads and S does not, and later
+       detections use the new T with S = 0.
+     - high
+     - Each new flop takes the leaf nearest to it among those whose clock
+       source (port or clock gate) is the same as that of bit 15 of its
+       register, so the core copy and the decision's sample stay on
+       ungated clk_core and the AHB side on hclk.
+     - equivalence of the ECO netlist with the resynthesised RTL (sign-off
+       equiv and rtl, own equivalence check); threshold run, which writes
+       (T, S) with the engine idle and checks every result against the
+       model, and changes it in flight
+   * - DR-17
+     - Release 1.1's setup goal (+28.88 ps at SS) leaves the ECO 1.6 ps,
+       while an incremental route moves neighbouring wires by enough to
+       shift slack by up to 7 ps.
+     - medium
+     - The ECO's own goal is setup at SS of at least +25 ps, with the loop
+       groups held to release 1.0's floors.
+     - the ECO sign-off's goals and slack; the loop-group check on the ECO
+       layout
+   * - DR-18
+     - Copying the changed registers' logic cones from a new netlist
+       replaces the whole threshold test behind TARGETS, well over 100
+       cells, each removal failing the frozen placement and the size goals.
+     - medium
+     - The change is written as insertions: the compare, one AND on the
+       existing two-target signal, AND-OR terms into the read data of bits
+       [21:16] and new flops on the existing load enables. No cell is
+       removed.
+     - the sign-off's frozen figures: cells added, removed and moved
+   * - DR-19
+     - Clearing S with each reset is wrong for a lone AHB reset, which
+       leaves the core copy of T. The draining detections would finish with
+       the old T and S = 0.
+     - medium
+     - The core copy of S follows T: the core reset clears it and the next
+       update reloads it, and an AHB reset alone leaves it.
+     - core_reset and ahb_reset runs, each with S set and detections in
+       flight, every result checked against the model; a mutant that clears
+       S on the AHB reset fails ahb_reset

@@ -9,12 +9,15 @@ behaviour are given in the interface specification (Vavau-DOA interface
 specification, section Ports), and the floorplan and clock tree in the plan
 (Vavau-DOA implementation plan, sections Floorplan and Clock tree).
 
-Every figure in these notes comes from the release run R23 (Vavau-DOA runs,
-R19 to R23: hold-repair recovery and release 1.1), a clean build of the
-release commit, unless it names another run. Release 1.1 has the RTL,
-outline, pins, ports and constraints of release 1.0; its layout has 2,036
-hold buffers where release 1.0 had 11,287, and its delivered constraints
-stand alone (section What the top must constrain).
+Release 1.2 is ECO 1 on release 1.1's routed database: THRESHOLD gains a
+minimum pair separation, and the block's ports, outline, pins, supply grid
+and constraints are those of release 1.1 (section Release 1.2). Every figure
+in these notes comes from the release run R23 (Vavau-DOA runs, R19 to R23:
+hold-repair recovery and release 1.1), a clean build of release 1.1's
+commit, unless it names another run. Release 1.1 has the RTL, outline,
+pins, ports and constraints of release 1.0; its layout has 2,036 hold
+buffers where release 1.0 had 11,287, and its delivered constraints stand
+alone (section What the top must constrain).
 
 Instantiation
 -------------
@@ -485,6 +488,43 @@ What the models cover
   meets a register inside the block. The drop figure was taken at TT with
   the SRAMs at their analysis power (2.0 mW for each 256x64 and 0.6 mW for
   each 64x28).
+
+Release 1.2
+-----------
+
+Release 1.2 adds THRESHOLD.MIN_SEPARATION (S) in bits [21:16]: two targets
+are declared only for a best pair at least S grid steps apart. S resets to
+0, and S = 0 or 1 gives release 1.1's results, so software that never
+writes bits [21:16] sees no change. Write T and S in one write of
+THRESHOLD; they reach the engine together. The field and its rules are in
+the interface specification (sections Registers, Where requests meet and
+Resets).
+
+``make eco-handoff`` builds the views of the ECO layout into
+``build/eco/handoff/`` by the same rules as release 1.1's, and tries them as
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.1
+   * - abstract (vavau_doa.lef)
+     - equal line for line (``make eco-check-lef``): the same outline,
+       pins, supply pins and obstructions
+   * - GDS, netlist, parasitics
+     - 136 more cells, the new flops on existing leaf clock nets, the scan
+       chains recut (see the plan, section ECO 1)
+   * - timing models
+     - same ports and arcs; the values follow the ECO layout. The setup of
+       ahb_hwdata[21:16] now also reaches the new THRESHOLD bits, whose
+       paths have over 900 ps to spare at SS, and the read data bits
+       [21:16] keep their registers
+   * - constraints
+     - unchanged: the crossing bounds and the port budgets cover the new
+       registers by their release 1.1 names
+
+The figures of the ECO's trials are in the run records (R28).
 
 Not tried
 ---------

@@ -199,7 +199,7 @@ No result is lost or repeated.
      - second angle index of the best pair, J2 > I2
    * - [115:114]
      - TARGETS
-     - 1 or 2
+     - 1 or 2, see below
    * - [116]
      - BEAM_SAT
      - a beam of this detection was clipped
@@ -213,6 +213,13 @@ No result is lost or repeated.
 m_axis_res_tuser carries the tag of the detection. Angle index k stands for
 the azimuth -16 + 0.5 k degrees in the grid that the manifold was computed
 for.
+
+TARGETS is 2 when the threshold test with THRESHOLD.T passes (implementation
+plan, section Threshold test) and the best pair is at least
+THRESHOLD.MIN_SEPARATION grid steps apart (J2 - I2 >= S), and 1 otherwise.
+Since J2 > I2 for every pair, S = 0 and S = 1 give the results of release
+1.1. P2, I2 and J2 are reported whatever TARGETS says. MIN_SEPARATION is
+from release 1.2.
 
 The latency of a detection is counted in clk_core cycles from the cycle in
 which its last beat is transferred to the cycle in which its result beat is
@@ -241,7 +248,8 @@ are ignored.
    * - 0x0004
      - THRESHOLD
      - read-write
-     - [15:0] T, unsigned Q8.8, reset 0
+     - [15:0] T, unsigned Q8.8, reset 0; [21:16] MIN_SEPARATION (S),
+       unsigned, reset 0 (from release 1.2)
    * - 0x0008
      - STATUS
      - read, needs the core
@@ -321,7 +329,8 @@ Start-up
    CORE_RESET.CORE_IN_RESET reads 0.
 2. Write every manifold word (1,024 writes) and every pair word (4,032
    writes), each LOW half before its HIGH half.
-3. Write THRESHOLD, then CTRL.RUN = 1, and start the detection stream.
+3. Write THRESHOLD (T and S in one write), then CTRL.RUN = 1, and start the
+   detection stream.
 
 To reload a table, clear CTRL.RUN, poll STATUS until IDLE is set, and write
 the table.
@@ -339,9 +348,13 @@ Where requests meet
        end with ERROR until the engine is idle. The tables are unchanged.
    * - THRESHOLD written with detections in flight
      - every result handed to the port more than 64 clk_core cycles after
-       the data phase of the write uses the new T. Every result handed over
-       before the write uses the old one. A result in between may use
-       either.
+       the data phase of the write uses the new T and S. Every result handed
+       over before the write uses the old ones. A result in between may use
+       either pair, but never T of one write with S of another, since both
+       cross to the core in the same update (from release 1.2).
+   * - THRESHOLD written while the engine is idle
+     - the next detection uses the new T and S. Both reach the core copy
+       through the same update, whatever clock gates are closed.
    * - CTRL.RUN cleared in the middle of a detection
      - the detection being received is completed and processed. The input
        stops at its boundary, every detection in flight produces its result,
@@ -376,19 +389,20 @@ Resets
      - s_axis_det_tready and m_axis_res_tvalid fall within two clk_core
        cycles. The staging buffer, the pipelines and the descriptor FIFO are
        emptied, every detection in flight is abandoned and produces no
-       result, STATUS is cleared, and the core copies of run and T are
+       result, STATUS is cleared, and the core copies of run, T and S are
        cleared. The tables keep their contents. CORE_RESET.CORE_IN_RESET
        rises within three hclk cycles.
    * - rst_core_n high
      - the first beat offered after the synchronised release is accepted as
-       the first beat of a detection, if RUN is set. The core copies of run
-       and T are reloaded from CTRL and THRESHOLD within 64 clk_core cycles
-       of CORE_IN_RESET falling.
+       the first beat of a detection, if RUN is set. The core copies of run,
+       T and S are reloaded from CTRL and THRESHOLD within 64 clk_core
+       cycles of CORE_IN_RESET falling.
    * - ahb_hresetn low
-     - CTRL and THRESHOLD are cleared, a transfer in progress is abandoned,
-       and ahb_hreadyout is high with ahb_hresp low. In the core, run is
-       cleared: the input stops at the next detection boundary and the
-       detections in flight finish with the T that they had.
+     - CTRL and THRESHOLD (T and S) are cleared, a transfer in progress is
+       abandoned, and ahb_hreadyout is high with ahb_hresp low. In the core,
+       run is cleared: the input stops at the next detection boundary and
+       the detections in flight finish with the T and S that they had. The
+       core copies of T and S change only with the next update.
    * - ahb_hresetn high
      - the first transfer is handled normally.
    * - a table write in the core when ahb_hresetn falls

@@ -132,7 +132,8 @@ The test is computed exactly, in signed arithmetic of 51 bits::
 Either difference can be negative. E - P2 < 0 happens when metrics saturate
 or round above the energy, and P2 < P1 when rounding puts the best pair
 below the best beam. The target count is 2 when ``two`` holds and 1
-otherwise.
+otherwise. From release 1.2 it is 2 only when also J2 - I2 >= S, the
+minimum separation of THRESHOLD bits [21:16] (section ECO 1).
 
 Size and schedule
 -----------------
@@ -795,3 +796,154 @@ The RTL is frozen with the outline above (die 203.31 x 140.40 um, core
 198.99 x 136.08 um). The first pass to GDS met setup and hold at both
 corners in both modes and called for no RTL change. A later change of the
 RTL needs a reason from a report, a review or a failing test.
+
+ECO 1: minimum pair separation (release 1.2)
+--------------------------------------------
+
+Two targets declared on neighbouring grid angles are mostly one target that
+the pair fit split, since a beam of the 16-channel array is several grid
+steps wide. Release 1.2 therefore gives THRESHOLD a second field,
+MIN_SEPARATION (S) in bits [21:16], and the decision declares two targets
+only when the threshold test passes and J2 - I2 >= S. S is unsigned and
+resets to 0. Since J2 > I2 for every pair, S = 0 and S = 1 give release
+1.1's results. The fields and the rules where requests meet are in the
+interface specification (Vavau-DOA interface specification, sections
+Registers and Where requests meet).
+
+The change was made as an ECO on release 1.1's routed database. Release
+1.1's RTL, testbench, test cases, constraints and flow scripts are not
+edited, and ``make`` still rebuilds its signed-off database.
+
+Design
+~~~~~~
+
+S travels with T. The AHB register, the held update bus, the core copy and
+the decision's sample widen from 16 to 22 bits under their release 1.1
+names (ctrl_threshold, update_threshold_held, threshold and
+threshold_sample), so S is written by the same AHB write, crosses in the
+same held update and is sampled in the same cycle as T. The crossing scheme
+and its constraints cover the new bits as they cover T. The core copy of S
+follows T through the resets: the core reset clears it and the update that
+follows reloads it, and an AHB reset alone leaves it.
+
+The decision adds the separation test, a module of its own
+(vavau_decision_separation) on the best pair (I2, J2) and the sampled S,
+and qualifies its two-target signal with it ahead of the TARGETS register.
+The read data of THRESHOLD bits [21:16] gains S. These bits of ahb_hrdata
+already had registers, for the status snapshot.
+
+Patches and reference
+~~~~~~~~~~~~~~~~~~~~~
+
+eco/ holds the patches to the RTL, the model with its case generator and
+checks, and the testbench. ``make eco-source`` applies them to a copy in
+build/eco/src, generates the two new cases there (separation and
+separation_low) and runs the model's check on every case. The copy is
+synthesised by the project's synthesis script into the reference netlist of
+the change, which the ECO's sign-off compares with the ECO's final netlist.
+
+The separation unit is also synthesised alone, for the ECO to insert. It
+sits between the best-pair registers and TARGETS, which leaves it about
+250 ps of the cycle at SS once the registers' clock-to-output, an inverter,
+the AND gate and TARGETS' load cell are taken off, and it is synthesised to
+that budget (eco/separation_unit.sdc).
+
+ECO stages
+~~~~~~~~~~
+
+``make eco`` runs five stages from release 1.1's 6_final.odb, each saving
+its database, so that a stage is rerun from the one that changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - insert
+     - eco/insert.tcl
+     - adds the 24 flops beside bit 15 of their registers; copies bit 15's
+       load cells for each new bit, on the same enable nets; inserts the
+       separation unit at the mean of its registers, one AND between the
+       existing two-target signal and its loads, and an AND-OR term ahead
+       of each of ahb_hrdata[21:16]; places the new cells with every other
+       cell locked
+   * - scan
+     - eco/scan.tcl
+     - recuts the chain order and rewires the links that differ, and pads
+       new and rewired SI pins in shift mode
+   * - repair
+     - eco/repair.tcl
+     - pads the changed endpoints for hold in the functional view at FF,
+       checks their setup at SS, and places the new buffers
+   * - route
+     - eco/route.tcl
+     - removes the wires of every net with a pin on a new cell or a
+       rewired link, routes those nets globally and in detail, and fills
+   * - final
+     - eco/eco.mk
+     - the flow's final report, drop analysis and GDS merge, and the
+       timing report by path group
+
+Release 1.1 has no spare cells, so every layer can change. Nothing of the
+threshold test is rebuilt and no cell is removed for the function. The
+objects are found by query: the registers by their RTL names, the load
+enables as the inputs of bit 15's load cells that do not depend on the
+bit, the two-target signal as the input of TARGETS[1]'s load cell whose
+inverter feeds TARGETS[0]'s, and the THRESHOLD read select as the other
+inputs of the AND term that carries THRESHOLD[15] into ahb_hrdata[15].
+
+Clock and scan of the new flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new flop joins the leaf clock net nearest to it among the leaves
+whose source, the clock port or a clock gate, is that of bit 15 of its
+register: ungated hclk for the AHB register and the held bus, ungated
+clk_core for the core copy and the decision's sample. No flop lands behind
+another unit's clock gate, and no tree level is added. The clock tree
+gains the 24 sinks and nothing else.
+
+The new flops join the one scan order behind bit 15 of their registers, so
+the 12 hclk flops stay ahead of the lock-up latch in chain 0. The order of
+10,934 flops is cut again into six chains of 1,367 and two of 1,366, and
+only the links that differ are rewired: the 24 links of the new flops, the
+four links behind them, and three at each of the six cut points that
+moved, 46 in all (run R26). The hold padding of a link belongs to its SI pin and moves with
+it. No chain ends on a synchroniser's first stage.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+signoff/vavau_doa_eco1.toml includes the same locked limits and release
+1.1's supply bumps, names the patched RTL and testbench and the ECO's
+netlists and layout, and holds a frozen table against release 1.1's final
+DEF: ports, pins, pin order, outline, placement and the clock tree, with
+the 24 new flops listed as new sinks. Its goals bound the change and keep
+release 1.1's bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - reason
+   * - cells added
+     - at most 300
+     - 24 flops and 40 to 80 gates planned, with room for hold buffers
+   * - cells removed, cells moved
+     - at most 50, 0
+     - an insertion only
+   * - nets rerouted
+     - at most 1,500
+     - 2% of release 1.1's 77,848 nets
+   * - setup at SS, functional
+     - at least +25 ps
+     - release 1.1's +30.5 ps less 5 ps for the incremental route
+   * - cell area, power
+     - at most 10,800 um2, 150.4 mW
+     - release 1.1's bars
+
+Release 1.1's own target checks run on the ECO layout too (``make
+eco-checks eco-check-route``), and the ECO's abstract must equal release
+1.1's line for line (``make eco-check-lef``). ``make signoff`` signs off
+release 1.1 and then the ECO.

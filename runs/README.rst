@@ -224,3 +224,39 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 70,817 cells, 10,519 um2 cells
      - r09_hold_recovery.rst
+   * - R24
+     - ECO 1, first pass to the repair stage: the separation unit built for area and fed by existing weak inverters (not taken)
+     - -422.1 at TARGETS (placement estimate)
+     -
+     -
+     -
+     -
+     - 135 cells added
+     - r10_eco1.rst
+   * - R25
+     - ECO 1 to GDS: a moved chain head left behind its port's inverters (not taken)
+     - 25.8 (flow)
+     - 0
+     - 3.2 (flow)
+     - 0
+     - 0
+     - 136 cells added
+     - r10_eco1.rst
+   * - R26
+     - ECO 1 to GDS and its whole sign-off: every check passing but record
+     - 30.5 (extracted)
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 70,953 cells, 10,539 um2 cells
+     - r10_eco1.rst
+   * - R27
+     - both sign-offs with the figures recorded (``--record``), commit ``c9e2bd1``: SIGNOFF PASS for release 1.1 and for ECO 1, every own check passing
+     - 30.5 (extracted)
+     - 0
+     - 9.9 (ECO), 9.4 (release 1.1)
+     - 0
+     - 0
+     - 70,953 cells, 10,539 um2 cells
+     - r10_eco1.rst

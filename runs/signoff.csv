@@ -18,3 +18,22 @@ vavau_doa,setup_slack_ns,0.030455
 vavau_doa,synth_cells,66703
 vavau_doa,timed_endpoints,56977
 vavau_doa,wire_length_um,355130
+vavau_doa-eco1,bench_cycles_per_detection,523
+vavau_doa-eco1,bench_latency_cycles,1078
+vavau_doa-eco1,bench_paced_cycles_per_detection,544
+vavau_doa-eco1,bench_power_from_ns,45530.1
+vavau_doa-eco1,bench_power_to_ns,56167.9
+vavau_doa-eco1,cell_area_um2,10538.5
+vavau_doa-eco1,core_area_um2,27078.6
+vavau_doa-eco1,die_area_um2,28544.7
+vavau_doa-eco1,die_aspect_ratio,1.44808
+vavau_doa-eco1,excepted_endpoints,261
+vavau_doa-eco1,exceptions,9
+vavau_doa-eco1,hold_slack_ns,0.009892
+vavau_doa-eco1,max_delays_ns,5.056
+vavau_doa-eco1,period_ns,0.678
+vavau_doa-eco1,power_mw,149.465
+vavau_doa-eco1,setup_slack_ns,0.030455
+vavau_doa-eco1,synth_cells,66929
+vavau_doa-eco1,timed_endpoints,57097
+vavau_doa-eco1,wire_length_um,357575
