@@ -260,3 +260,12 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 70,953 cells, 10,539 um2 cells
      - r10_eco1.rst
+   * - R28
+     - release 1.2: clean ``make signoff`` at the release bars for both configurations, the ECO's views built and tried, commit ``21dbe84``
+     - 30.5 (extracted)
+     - 0
+     - 9.9 (ECO), 9.4 (release 1.1)
+     - 0
+     - 0
+     - 70,953 cells, 10,539 um2 cells
+     - r10_eco1.rst

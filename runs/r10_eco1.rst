@@ -206,7 +206,30 @@ abstract equal to release 1.1's line for line.
 Not done here: the ECO's hand-off views other than the abstract, which R28
 builds and tries.
 
-R28
----
+R28: release 1.2 from a clean checkout
+--------------------------------------
 
-See the section below, written from the run's reports.
+A fresh clone of commit ``21dbe84`` with an empty build folder: ``make
+signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` rebuilt release 1.1's flow,
+the ECO and both layouts' hand-off views with their trials, and signed off
+both, rc 0 in 52 min 28 s. Then ``make handoff handoff-trial
+handoff-trial-fails`` on release 1.1's views, rc 0 in 1 min 47 s.
+
+- Release 1.1: SIGNOFF PASS at the release bars, 29 passed, faults 13 of
+  13, goals 8 of 8, record 21 of 21 (every figure within 2% of
+  runs/signoff.csv); every own check passing.
+- ECO 1: SIGNOFF PASS at the release bars, 30 passed, faults 3 of 3 (the
+  abstract comparison and both hand-off trials on spoiled ECO views), goals
+  12 of 12, record 21 of 21; every own check of release 1.1 passing on the
+  ECO layout, the route gate passing and the abstract equal to release
+  1.1's. runs/signoff.csv came out byte for byte as committed.
+- The ECO's views (``make eco-handoff``): 77,985 nets read back from each
+  SPEF, 436 of 436 ports in each model, 436 of 436 pins on their edges and
+  436 stubs routed with 0 violations in the empty top, and every port's
+  model slack within 12 ps of flat timing at SS and FF (worst 10.13 ps, the
+  hold of ahb_hresetn at SS; release 1.1 had 10.19 ps there). Both trials
+  failed on their spoiled copies, as they must.
+- Not checked in this run: lock, shown as not applicable because the clone
+  lies outside the folder that holds the locked files. The lock check
+  passed in the working checkout before R27 and in R27 (lock 2 of 2 for the
+  ECO, 3 of 3 for release 1.1).

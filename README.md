@@ -20,16 +20,17 @@ MIN_SEPARATION in bits [21:16] (plan, section ECO 1). Release 1.1's RTL,
 testbench, cases, constraints and flow are unchanged and still rebuild its
 database; the change is a set of patches and scripted stages in `eco/`
 with its own sign-off configuration, `signoff/vavau_doa_eco1.toml`. One
-`make signoff` signs off both. In run R27 (`--record`, commit `c9e2bd1`)
-both gave SIGNOFF PASS and every own target check passed on both layouts;
-nothing stands in `signoff/pending`. The release run on a clean checkout is
-R28 (section Release 1.2). The figures below are the ECO's, from R27; the
+`make signoff` signs off both. The release run R28, a clean build of the
+release commit `21dbe84`, gave SIGNOFF PASS for both at the release bars,
+with every own target check passing on both layouts and every hand-off
+trial passing; nothing stands in `signoff/pending`. The figures below are the ECO's, from R27; the
 run records are in `runs/` (Vavau-DOA runs), the sign-off's figures in
 `runs/signoff.csv`.
 
 | target | specification or plan | measured (ECO 1) | run or test |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, both corners, both modes, release 1.1 and the ECO | SIGNOFF PASS for both | R27 |
+| sign-off | SIGNOFF PASS, both corners, both modes, release 1.1 and the ECO | SIGNOFF PASS for both at the release bars | R28 |
+| hand-off views | built from the ECO database and tried | every pin reached, every port's model slack within 12 ps of flat timing (worst 10.13 ps), abstract equal to release 1.1's | R28, `make eco-handoff` |
 | change size (ECO goals) | at most 300 cells added, 50 removed, 0 moved, 1,500 nets rerouted | 136 added, 0 removed, 0 resized, 0 moved, 219 nets rerouted | R27, frozen |
 | frozen layout | pins, pin order, outline, placement and clock tree of release 1.1 kept, new sinks listed | unchanged but the 24 listed clock sinks; abstract LEF equal to release 1.1's | R27, own check |
 | clock | 678 ps at SS; ECO at least +25 ps | setup slack +30.5 ps at SS, +183.1 ps at FF (functional); +4.74 ns in shift mode; TNS 0 | R27 |
@@ -145,9 +146,15 @@ notes and the design review are in `doc/`.
 
 ## Release 1.2
 
-Release 1.2 is recorded by run R27 on commit `c9e2bd1`; its release run R28
-is described in `runs/r10_eco1.rst`. CI passed on commit `c9e2bd1` in
-15 min 27 s on four threads, beside the record run.
+Release 1.2 is commit `21dbe84`, tagged `v1.2`, signed off by run R28:
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit
+with an empty build folder, which rebuilt release 1.1 and the ECO, built
+and tried both layouts' hand-off views, and gave SIGNOFF PASS for both
+configurations (release 1.1: 29 passed, 13 of 13 faults, 8 of 8 goals;
+ECO 1: 30 passed, 3 of 3 faults, 12 of 12 goals; the record matched for
+both) in 52 min 28 s (`runs/r10_eco1.rst`). Its figures equal R27's, which
+recorded them on commit `c9e2bd1` (the same code). CI passed on commit
+`c9e2bd1` in 15 min 27 s on four threads, beside the record run.
 
 ## Release 1.1
 
