@@ -103,8 +103,13 @@ if {[llength $kept]} {
 # Constraints
 read_sdc -read_dir /opt/signoff [file join $root flow vavau_doa.sdc]
 
-# Synthesis
-synthesize -stages [file join $out stages]
+# Synthesis, at the effort that SYNTH_EFFORT names where it is set (the
+# speed grade's build) and at the default elsewhere
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages [file join $out stages] {*}$effort
 
 # Results
 write_netlist [file join $out vavau_doa.v]

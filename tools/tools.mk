@@ -144,3 +144,17 @@ $(ECO_UNIT_NETLIST): $(ECO_SOURCE_DIR)/patched eco/separation_unit.sdc
 	  -o $@ $(ECO_SOURCE_DIR)/rtl/vavau_decision_separation.sv > $(ECO_SYNTH_DIR)/unit.log 2>&1 \
 	  || (tail -20 $(ECO_SYNTH_DIR)/unit.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(ECO_SYNTH_DIR)/unit.log
+
+# Speed grade 1600: the patched copy synthesised by the same script against
+# the grade's constraints, which its source folder holds under the script's
+# name for them
+GRADE_SOURCE_DIR ?= build/g1600/src
+GRADE_SYNTH_DIR ?= build/g1600/synth
+GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/vavau_doa.v
+
+$(GRADE_SYNTH_NETLIST): $(GRADE_SOURCE_DIR)/patched
+	@mkdir -p $(GRADE_SYNTH_DIR)
+	@echo "synthesis of the patched vavau_doa at the grade's clock into $(GRADE_SYNTH_DIR)"
+	@SYNTH_EFFORT=high $(SYNTH_EXE) $(GRADE_SOURCE_DIR)/tools/synth.tcl $(GRADE_SYNTH_DIR) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(GRADE_SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-04[02]|PROOF-001" $(GRADE_SYNTH_DIR)/synth.log
