@@ -183,3 +183,62 @@ eco-check-lef-fails: | $(HANDOFF)/vavau_doa.lef $(ECO_HANDOFF)/vavau_doa.lef
 	sh scripts/faults/move_pin.sh $(ECO_HANDOFF)/vavau_doa.lef $(ECO_BUILD)/lef_check/vavau_doa.lef
 	! $(MAKE) --no-print-directory eco-check-lef ECO_HANDOFF=$(ECO_BUILD)/lef_check
 	@echo "eco-check-lef-fails: the check rejected the abstract with a moved pin"
+
+# The separation tests of the patched bench against planted faults, each in
+# a copy of the patched RTL, and against release 1.1's RTL: the compare
+# taken as > in place of >= (strict), S taken from the live core copy of
+# THRESHOLD in place of the copy sampled with each detection (live), and
+# the pair's distance taken as i - j in place of j - i (swapped). The test
+# of a write across a decision, run alone (separation_window, which the
+# bench runs only on request), and the whole threshold run must pass on the
+# patched RTL as it stands; each fault must fail, once started, the runs
+# listed for it. The window test does not see strict, whose only change is
+# at a distance equal to S: its detection lies one beam apart under S of 1
+# and 2, where > and >= agree on the result.
+ECO_BENCH_RUNS := separation_window threshold
+ECO_BENCH_CATCHES := strict:threshold live:separation_window,threshold swapped:separation_window,threshold \
+  release_1_1:separation_window,threshold
+ECO_BENCH_FILES = tb/models/asap7_clock_gate.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv \
+  $(ECO_SRC)/tb/vavau_doa_tb_pkg.sv $(ECO_SRC)/tb/vavau_doa_protocol.sv $(ECO_SRC)/tb/vavau_doa_tb.sv
+ECO_BENCH_PERIOD ?= 0.678
+
+.PHONY: eco-bench-faults
+eco-bench-faults: $(ECO_SRC)/patched
+	@status=0; for entry in none:$(subst $(space),$(comma),$(ECO_BENCH_RUNS)) $(ECO_BENCH_CATCHES); do \
+	  fault=$${entry%%:*}; runs=$$(echo $${entry#*:} | tr , ' '); \
+	  dir=$(ECO_BUILD)/bench_faults/$$fault; rm -rf $$dir; mkdir -p $$dir; \
+	  case $$fault in \
+	    none) rtl="$(ECO_RTL)";; \
+	    release_1_1) rtl="$(DFT_RTL)";; \
+	    *) cp -r $(ECO_SRC)/rtl $$dir/; rtl="$(patsubst $(ECO_SRC)/%,$$dir/%,$(ECO_RTL))";; \
+	  esac; \
+	  case $$fault in \
+	    strict) sed -i 's/distance >= separation/distance > separation/' $$dir/rtl/vavau_decision_separation.sv;; \
+	    live) sed -i 's/\.separation (threshold_sample\[21:16\])/.separation (threshold[21:16])/' $$dir/rtl/vavau_decision.sv;; \
+	    swapped) sed -i 's/distance = pair_j - pair_i/distance = pair_i - pair_j/' $$dir/rtl/vavau_decision_separation.sv;; \
+	  esac; \
+	  if [ -d $$dir/rtl ] && diff -rq $(ECO_SRC)/rtl $$dir/rtl > /dev/null; then \
+	    echo "FAIL eco-bench-faults: the fault $$fault was not planted"; exit 1; fi; \
+	  for run in $$runs; do \
+	    printf '%s\n' $(ECO_BENCH_FILES) $$rtl +test=$$run +period_ns=$(ECO_BENCH_PERIOD) > $$dir/$$run.f; \
+	    $(call SIMULATE,$$dir/$$run.f,vavau_doa_tb,1) > $$dir/$$run.log 2>&1; \
+	    passed=0; if [ $$? -eq 0 ] && ! grep -q 'BENCH FAIL' $$dir/$$run.log && tail -1 $$dir/$$run.log | grep -q 'BENCH PASS'; then passed=1; fi; \
+	    if ! grep -q "run $$run, clk_core" $$dir/$$run.log; then \
+	      echo "FAIL eco-bench-faults: test=$$run did not start on $$fault"; tail -3 $$dir/$$run.log; status=1; \
+	    elif [ $$fault = none ] && [ $$passed = 1 ]; then \
+	      echo "passes: test=$$run on the patched RTL"; \
+	    elif [ $$fault = none ]; then \
+	      echo "FAIL eco-bench-faults: test=$$run fails on the patched RTL"; status=1; \
+	    elif [ $$passed = 0 ]; then \
+	      echo "caught: $$fault by test=$$run: $$(grep -m1 -E 'BENCH FAIL|differs|MISMATCH' $$dir/$$run.log | cut -c1-150)"; \
+	    else \
+	      echo "FAIL eco-bench-faults: $$fault survives test=$$run"; status=1; \
+	    fi; \
+	  done; \
+	done; exit $$status
+
+# The floorplan check on the ECO's final layout: the macros and the grid
+# are release 1.1's, and the straps over each macro are counted again
+.PHONY: eco-check-floorplan
+eco-check-floorplan: | $(ECO_WORK)/final.gds
+	CHECK_DEF=$(ECO_WORK)/final.def CHECK_STAGE=final $(CHECK)

@@ -1,6 +1,6 @@
 diff -ruN a/tb/vavau_doa_tb.sv b/tb/vavau_doa_tb.sv
---- a/tb/vavau_doa_tb.sv
-+++ b/tb/vavau_doa_tb.sv
+--- a/tb/vavau_doa_tb.sv	2026-12-23 04:15:24.887118964 +0000
++++ b/tb/vavau_doa_tb.sv	2026-12-23 04:18:25.677571277 +0000
 @@ -189,7 +189,7 @@
      int results;
      int units;
@@ -19,7 +19,23 @@ diff -ruN a/tb/vavau_doa_tb.sv b/tb/vavau_doa_tb.sv
                     name, beat_count[slot], units, results, framing, threshold_a[slot], threshold_b[slot], differ));
    endtask
  
-@@ -879,7 +879,7 @@
+@@ -300,6 +300,7 @@
+   int results_new_threshold = 0;
+   int results_either_threshold = 0;
+   int max_latency = 0;
++  int last_latency = 0;
+   bit check_latency = 1'b0;
+   longint result_cycle [$];
+   realtime result_time [$];
+@@ -375,6 +376,7 @@
+           results_new_threshold++;
+         end
+         latency = int'(cycle - entry.last_cycle);
++        last_latency = latency;
+         if (latency > max_latency) begin
+           max_latency = latency;
+         end
+@@ -879,7 +881,7 @@
      expect_response(reply, RESPONSE_OKAY, what, 1'b1);
      switch_cycle.push_back(reply.done_cycle);
      switch_alt.push_back(alt);
@@ -28,7 +44,7 @@ diff -ruN a/tb/vavau_doa_tb.sv b/tb/vavau_doa_tb.sv
    endtask
  
    // Pulse the asynchronous core reset
-@@ -1274,6 +1274,30 @@
+@@ -1274,6 +1276,68 @@
      wait_drained(unit_count[0] * 800 + 4000, "threshold case");
      note($sformatf("%0d results that depend on T matched T_B alone, %0d fell where either T is allowed",
                     results_new_threshold, results_either_threshold));
@@ -36,6 +52,44 @@ diff -ruN a/tb/vavau_doa_tb.sv b/tb/vavau_doa_tb.sv
 +    // MIN_SEPARATION, from release 1.2
 +    run_separation("separation");
 +    run_separation("separation_low");
++    run_separation_window("separation_low");
++  endtask
++
++  // Write THRESHOLD while one detection is being decided, at 24 points one
++  // hclk period apart across the 80 cycles before its result is handed
++  // over. The detection is the case's last, whose result under T_B with S_A
++  // differs from both (T_A, S_A) and (T_B, S_B): T and S cross to the core
++  // in the same update and are taken together, so every result must be one
++  // of the two pairs and never a mix of T of one write with S of the other
++  // (interface, THRESHOLD written with detections in flight).
++  task automatic run_separation_window(string name);
++    int unit;
++    int sent;
++    int latency;
++    int lead;
++    read_case(1, name);
++    unit = unit_count[1] - 1;
++    set_threshold(threshold_b[1], 1'b1, {name, ": THRESHOLD (T_B, S_B) to time the last detection"});
++    wait_cycles(2 * CROSSING_CYCLES);
++    queue_units(1, unit, unit);
++    wait_drained(4000, {name, ": last detection under (T_B, S_B)"});
++    latency = last_latency;
++    note($sformatf("%s: detection %0d hands its result over %0d cycles after its last beat", name, unit, latency));
++    for (int point = 0; point < 24; point++) begin
++      set_threshold(threshold_b[1], 1'b1, {name, ": THRESHOLD (T_B, S_B) before the window"});
++      wait_cycles(2 * CROSSING_CYCLES);
++      sent = units_sent;
++      queue_units(1, unit, unit);
++      while (units_sent == sent) begin
++        @(posedge clk_core);
++      end
++      lead = latency - 80 + int'($rtoi(point * hclk_period_ns / core_period_ns));
++      if (lead > 0) begin
++        wait_cycles(lead);
++      end
++      set_threshold(threshold_a[1], 1'b0, $sformatf("%s: THRESHOLD (T_A, S_A) %0d cycles after the last beat", name, lead));
++      wait_drained(4000, $sformatf("%s: detection %0d across the write at point %0d", name, unit, point));
++    end
 +  endtask
 +
 +  // Write (T, S) with the engine idle and run the case under each value,
@@ -59,7 +113,7 @@ diff -ruN a/tb/vavau_doa_tb.sv b/tb/vavau_doa_tb.sv
    endtask
  
    // Register map limits, then the limits case
-@@ -1299,7 +1323,11 @@
+@@ -1299,7 +1363,11 @@
      write_expect(CTRL_ADDRESS, 32'hffff_fffe, RESPONSE_OKAY, "CTRL write of unused bits", 1'b1);
      read_expect(CTRL_ADDRESS, 32'h0, 32'hffffffff, "CTRL unused bits");
      write_expect(THRESHOLD_ADDRESS, 32'hffff_1234, RESPONSE_OKAY, "THRESHOLD write of unused bits", 1'b1);
@@ -72,7 +126,7 @@ diff -ruN a/tb/vavau_doa_tb.sv b/tb/vavau_doa_tb.sv
  
      // Unused addresses and wrong directions
      write_expect(16'h0010, 32'h1, RESPONSE_ERROR, "write of 0x0010");
-@@ -1596,6 +1624,17 @@
+@@ -1596,6 +1664,17 @@
      write_expect(CTRL_ADDRESS, 32'h1, RESPONSE_OKAY, "CTRL.RUN set after the resets", 1'b1);
      queue_units(0, 10, 13);
      wait_drained(12000, "detections after the resets in table writes");
@@ -90,7 +144,7 @@ diff -ruN a/tb/vavau_doa_tb.sv b/tb/vavau_doa_tb.sv
    endtask
  
    // AHB reset alone, in mid-traffic and in a table write
-@@ -1709,6 +1748,26 @@
+@@ -1709,6 +1788,26 @@
      write_expect(CTRL_ADDRESS, 32'h1, RESPONSE_OKAY, "CTRL.RUN set after the lone AHB reset", 1'b1);
      queue_units(0, 0, 3);
      wait_drained(6000, "detections after the lone AHB reset");
@@ -117,16 +171,22 @@ diff -ruN a/tb/vavau_doa_tb.sv b/tb/vavau_doa_tb.sv
    endtask
  
    // Status polled through a long core reset
-@@ -1838,7 +1897,7 @@
+@@ -1838,19 +1937,25 @@
          run_run_toggle();
        end
        "threshold": begin
 -        note("THRESHOLD changed in mid-stream");
-+        note("THRESHOLD changed in mid-stream, MIN_SEPARATION written while idle and in flight (DR-16)");
++        note("THRESHOLD changed in mid-stream, MIN_SEPARATION written while idle, in flight and across a decision (DR-16)");
          run_threshold();
        end
++      "separation_window": begin
++        note("MIN_SEPARATION written across a decision alone, for the planted faults of the compare");
++        read_case(0, "threshold");
++        start_engine(0, 1'b0);
++        run_separation_window("separation_low");
++      end
        "limits": begin
-@@ -1846,11 +1905,11 @@
+         note("register map limits and the limits case");
          run_limits();
        end
        "core_reset": begin
@@ -141,8 +201,8 @@ diff -ruN a/tb/vavau_doa_tb.sv b/tb/vavau_doa_tb.sv
        end
        "status_poll": begin
 diff -ruN a/tb/vavau_doa_tb_pkg.sv b/tb/vavau_doa_tb_pkg.sv
---- a/tb/vavau_doa_tb_pkg.sv
-+++ b/tb/vavau_doa_tb_pkg.sv
+--- a/tb/vavau_doa_tb_pkg.sv	2026-12-23 04:15:24.887194345 +0000
++++ b/tb/vavau_doa_tb_pkg.sv	2026-12-23 04:15:24.890961957 +0000
 @@ -5,6 +5,7 @@
    // Register map
    localparam logic [15:0] CTRL_ADDRESS = 16'h0000;
