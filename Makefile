@@ -9,6 +9,10 @@ FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= flow/vavau_doa.sdc
 FLOW_SHIFT_SDC ?= flow/vavau_doa_shift.sdc
+# Layout settings; a speed grade names its own, which include these
+FLOW_CONFIG ?= flow/config.mk
+# Layout whose pins a grade's floorplan copies (none for release 1.1)
+FOOTPRINT_DEF ?=
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RESULTS := $(FLOW_BUILD)/results/asap7/vavau_doa/base
 REPORTS := $(FLOW_BUILD)/reports/asap7/vavau_doa/base
@@ -18,13 +22,14 @@ REPORTS := $(FLOW_BUILD)/reports/asap7/vavau_doa/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(ROUTER_EXE) \
   FLOW_DIR=$(CURDIR)/flow \
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  $(if $(FOOTPRINT_DEF),FOOTPRINT_DEF=$(abspath $(FOOTPRINT_DEF))) \
   DONT_USE_CELLS='$(DONT_USE)'
 
 # Keep the flow from redoing synthesis or earlier stages
@@ -58,11 +63,12 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/plan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS = flow/config.mk $(FLOW_CONFIG) $(if $(FOOTPRINT_DEF),$(FOOTPRINT_DEF) flow/pins_copy.tcl) flow/floorplan.tcl flow/plan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/supply_connect.tcl
 PLACE_SCRIPTS = $(wildcard flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place timing cts grt route eco final gds flow picture check-floorplan check-floorplan-fails clean
+.PHONY: synth floorplan place timing cts grt route eco final gds flow picture check-floorplan check-floorplan-fails \
+  check-floorplan-straps-fail clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -88,7 +94,7 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/corner_li
 	$(call stage_timing,3_place,0,placement,$(FLOW_SDC),3_place_timing.rpt)
 
 # Libraries of both corners, as the flow reads them
-$(FLOW_BUILD)/corner_libs.env: flow/config.mk
+$(FLOW_BUILD)/corner_libs.env: flow/config.mk $(FLOW_CONFIG)
 	mkdir -p $(FLOW_BUILD)
 	$(ORFS) $(KEEP_SYNTH) print-SLOW_LIB_FILES print-FAST_LIB_FILES \
 	  | sed -n "s/^\(SLOW\|FAST\)_LIB_FILES: \(.*\)/\1_LIB_FILES='\2'/p" > $@
@@ -175,14 +181,17 @@ $(FLOW_BUILD)/layout.png: flow/picture.tcl $(wildcard $(FLOW_BUILD)/3_place.def 
 # Hold the layout to the floorplan and scan targets. The layouts are named
 # order-only, by a relative path that no flow rule makes, so that the check
 # never starts the flow.
-CHECK = LAYOUT_LEFS='$(LAYOUT_LEFS)' FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+CHECK = LAYOUT_LEFS='$(LAYOUT_LEFS)' FLOW_CONFIG=$(FLOW_CONFIG) openroad -no_init -exit scripts/check_floorplan.tcl
 CHECK_FLOORPLAN_DEF ?= build/flow/2_floorplan.def
 CHECK_PLACED_DEF ?= build/flow/3_place.def
 FLOORPLAN_CHECK_BUILD ?= build/floorplan_check
 
+CHECK_FINAL_DEF ?= build/flow/final.def
+
 check-floorplan: | $(CHECK_FLOORPLAN_DEF)
 	CHECK_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_STAGE=floorplan $(CHECK)
 	if [ -f $(CHECK_PLACED_DEF) ]; then CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_STAGE=placed $(CHECK); fi
+	if [ -f $(CHECK_FINAL_DEF) ]; then CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_STAGE=final $(CHECK); fi
 
 # Show that the check fails on a floorplan with the R0 south banks turned and clk_core moved west
 check-floorplan-fails: | $(CHECK_FLOORPLAN_DEF)
@@ -190,6 +199,15 @@ check-floorplan-fails: | $(CHECK_FLOORPLAN_DEF)
 	sh scripts/faults/turn_banks.sh $(CHECK_FLOORPLAN_DEF) $(FLOORPLAN_CHECK_BUILD)/bad_floorplan.def
 	! CHECK_DEF=$(FLOORPLAN_CHECK_BUILD)/bad_floorplan.def CHECK_STAGE=floorplan $(CHECK)
 	@echo "check-floorplan-fails: the check rejected the spoiled floorplan"
+
+# Show that the count of straps over each macro fails on a final layout with
+# a beam buffer shifted out from under the grid's east end
+check-floorplan-straps-fail: | $(CHECK_FINAL_DEF)
+	@mkdir -p $(FLOORPLAN_CHECK_BUILD)
+	python3 scripts/faults/shift_macro.py $(CHECK_FINAL_DEF) $(FLOORPLAN_CHECK_BUILD)/shifted_macro.def
+	CHECK_DEF=$(FLOORPLAN_CHECK_BUILD)/shifted_macro.def CHECK_STAGE=final $(CHECK) > $(FLOORPLAN_CHECK_BUILD)/shifted_macro.log || true
+	grep '^FAIL macro_straps' $(FLOORPLAN_CHECK_BUILD)/shifted_macro.log
+	@echo "check-floorplan-straps-fail: the strap count rejected the shifted macro"
 
 clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports \
@@ -211,12 +229,17 @@ include flow/handoff.mk
 # ECO 1 on release 1.1's routed database
 include eco/eco.mk
 
-# Continuous integration: the function checks of release 1.1 and of ECO 1,
-# the flow at full size to GDS, the early constraint check on the placed
-# DEF, the layout gates, and the ECO stages with their route gate and
-# equivalence
+# Speed grade 1600, from the patched copy in release 1.2's footprint
+include grade/grade.mk
+
+# Continuous integration: the function checks of release 1.1, of ECO 1 and
+# of speed grade 1600, the planted faults of the separation tests, the flow
+# at full size to GDS, the early constraint check on the placed DEF, the
+# layout gates, the ECO stages with their route gate and equivalence, and
+# the grade's flow to GDS with its route gate and equivalence
 SIGNOFF_CONFIG := signoff/vavau_doa.toml
 ECO_SIGNOFF_CONFIG := signoff/vavau_doa_eco1.toml
+GRADE_SIGNOFF_CONFIG := signoff/vavau_doa_1600.toml
 CI_BUILD := build/ci
 
 .PHONY: ci signoff bumps
@@ -226,6 +249,8 @@ ci:
 	python3 model/check_model.py
 	$(MAKE) --no-print-directory eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/eco_function
+	$(MAKE) --no-print-directory eco-bench-faults
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/grade_function
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def -j $(NUM_CORES) --out $(CI_BUILD)/early
@@ -233,22 +258,27 @@ ci:
 	$(MAKE) --no-print-directory equivalence equivalence-fails
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco-check-route eco-equivalence
+	$(MAKE) --no-print-directory grade
+	$(MAKE) --no-print-directory grade-check-route grade-equivalence
 
-# Whole sign-off of release 1.1 and then of ECO 1, from the netlist to GDS,
-# each followed by its own target checks; all run to the end so that every
-# miss is reported. SIGNOFF_FLAGS passes --record or --release; a release
-# run also builds the hand-off views of both layouts and their trials
-# first, since its faults spoil and try them.
+# Whole sign-off of release 1.1, then of ECO 1, then of speed grade 1600,
+# from the netlist to GDS, each followed by its own target checks; all run
+# to the end so that every miss is reported. SIGNOFF_FLAGS passes --record
+# or --release; a release run also builds the hand-off views of every
+# layout and their trials first, since its faults spoil and try them.
 SIGNOFF_FLAGS ?=
 RELEASE_RUN = $(filter --release,$(SIGNOFF_FLAGS))
-SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds $(ECO_WORK)/final.gds $(HANDOFF)/vavau_doa.lef \
+SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds $(ECO_WORK)/final.gds $(GRADE_WORK)/final.gds $(HANDOFF)/vavau_doa.lef \
   $(if $(RELEASE_RUN),$(HANDOFF_VIEWS) $(HANDOFF_TRIAL)/top.v $(HANDOFF_TRIAL)/flat_ss.tsv)
 
 signoff: $(SIGNOFF_NEEDS)
-	$(MAKE) --no-print-directory $(if $(RELEASE_RUN),eco-handoff,eco-lefs)
+	$(MAKE) --no-print-directory $(if $(RELEASE_RUN),eco-handoff grade-handoff,eco-lefs grade-lefs)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-route || status=1; \
+	$(MAKE) --no-print-directory checks check-route check-floorplan || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-check-route eco-check-lef || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-check-route eco-check-lef eco-check-floorplan || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks grade-check-route grade-check-lef grade-check-floorplan \
+	  grade-check-floorplan-straps-fail || status=1; \
 	exit $$status

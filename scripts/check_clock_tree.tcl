@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] check_input.tcl]
 
 # Targets in ps, from the plan's clock tree budget. The SoC balances its own
 # clock against the block's insertion delay, so that is held to half a
-# clk_core period at the slow corner.
+# clk_core period at the slow corner, in whole ps: 339 ps at 678 ps and
+# 312 ps at the grade's 625 ps. The period is read from the constraints
+# below.
 set skew_target 30.0
-set insertion_target 339.0
 
 # One corner a session, so that no arrival mixes the corners' delays
 set corner $::env(CHECK_CORNER)
@@ -31,6 +32,9 @@ foreach clock {clk_core hclk} {
 # parasitics
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+set core_period [get_property [get_clocks clk_core] period]
+set insertion_target [expr {floor($core_period / 2.0)}]
+puts [format "Clock tree: clk_core period %.1f ps in %s, insertion target %.1f ps" $core_period $::env(CHECK_SDC) $insertion_target]
 if {![file exists $::env(CHECK_SPEF)]} {
   puts "FAIL clock_tree: no extracted parasitics at $::env(CHECK_SPEF)"
   exit 1

@@ -24,15 +24,22 @@ proc verdict {ok name detail} {
   }
 }
 
-# Read the flow settings
-set settings {}
-set file [open $::env(FLOW_CONFIG)]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# Read the flow settings, with those of an included file first, as make
+# reads them (a speed grade's settings include release 1.1's)
+proc read_settings {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[regexp {^include\s+\$\(FLOW_DIR\)/(\S+)\s*$} $line -> name]} {
+      read_settings [file join [file dirname $path] $name]
+    } elseif {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      dict set ::settings $name $value
+    }
   }
 }
-close $file
+set settings {}
+read_settings $::env(FLOW_CONFIG)
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 set least_row [dict get $settings MIN_TAPPED_ROW]
 set channel [dict get $settings MANIFOLD_CHANNEL]
@@ -62,6 +69,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    # Fill and decap of a routed layout stand outside the figure
+    continue
   } else {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
@@ -326,9 +336,14 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [scan [[$shape getTechLayer] getName] M%d level] == 1 && $level > 7} {
+    # Walk the routed wire and take the layer of each of its paths
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [scan [$layer getName] M%d level] == 1 && $level > 7} {
         lappend high_signal [$net getName]
+        break
       }
     }
   }

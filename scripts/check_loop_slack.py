@@ -3,8 +3,9 @@
 
 Reads the table of the flow's final timing report (flow/report_timing.tcl:
 corner, group, setup WNS, ...) and compares the setup WNS of each named
-path group at the slow corner with its floor in ps. Fails on a missing
-report, a missing table or group, or an unparsed figure.
+path group at the slow corner with its floor in ps, and reports the
+group's setup and hold at the fast corner. Fails on a missing report, a
+missing table or group at either corner, or an unparsed figure.
 
   check_loop_slack.py REPORT GROUP=FLOOR [GROUP=FLOOR ...]
 """
@@ -28,14 +29,19 @@ def main():
         print(f'FAIL loop_slack: {report} has no slack table')
         sys.exit(1)
     found = {}
+    fast = {}
     for line in lines:
         cells = line.split()
-        if len(cells) == 8 and cells[0] == 'slow' and cells[1] in floors:
+        if len(cells) == 8 and cells[0] in ('slow', 'fast') and cells[1] in floors:
             try:
-                found[cells[1]] = float(cells[2])
+                figures = (float(cells[2]), float(cells[5]))
             except ValueError:
-                print(f'FAIL loop_slack: unparsed setup WNS in "{line.strip()}"')
+                print(f'FAIL loop_slack: unparsed slack in "{line.strip()}"')
                 sys.exit(1)
+            if cells[0] == 'slow':
+                found[cells[1]] = figures[0]
+            else:
+                fast[cells[1]] = figures
     failed = False
     for group, floor in floors.items():
         if group not in found:
@@ -45,6 +51,12 @@ def main():
         verdict = 'PASS' if found[group] >= floor else 'FAIL'
         failed |= verdict == 'FAIL'
         print(f'{verdict} loop_slack: {group} setup WNS at slow {found[group]:.1f} ps, floor {floor:.1f} ps')
+        if group in fast:
+            print(f'NOTE loop_slack: {group} at fast, setup WNS {fast[group][0]:.1f} ps and hold WNS '
+                  f'{fast[group][1]:.1f} ps (reported, not judged)')
+        else:
+            print(f'FAIL loop_slack: no fast-corner row for {group} in {report}')
+            failed = True
     sys.exit(1 if failed else 0)
 
 

@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Judge against 66% of the core, to within one point
+# Judge against 66% of the core, to within one point, or, where
+# CHECK_UTILISATION_MAX is given, against that share at most
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 if {$core_area <= 0 || $cell_area <= 0} {
@@ -30,10 +31,16 @@ if {$core_area <= 0 || $cell_area <= 0} {
   exit 1
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set verdict [expr {abs($utilisation - 66.0) <= 1.0 ? "PASS" : "FAIL"}]
 puts [format "Utilisation: cells %.1f um2, macros %.1f um2, taps %.1f um2 left out, core %.1f um2" \
   $cell_area $macro_area $tap_area $core_area]
-puts [format "%s utilisation: %.2f%%, target 66%% within one point" $verdict $utilisation]
+if {[info exists ::env(CHECK_UTILISATION_MAX)]} {
+  set limit $::env(CHECK_UTILISATION_MAX)
+  set verdict [expr {$utilisation <= $limit ? "PASS" : "FAIL"}]
+  puts [format "%s utilisation: %.2f%%, target at most %.1f%%" $verdict $utilisation $limit]
+} else {
+  set verdict [expr {abs($utilisation - 66.0) <= 1.0 ? "PASS" : "FAIL"}]
+  puts [format "%s utilisation: %.2f%%, target 66%% within one point" $verdict $utilisation]
+}
 if {$verdict ne "PASS"} {
   exit 1
 }

@@ -25,6 +25,8 @@ DFT_SCAN_MODELS = $(DFT_BUILD)/cells.v tb/models/asap7_clock_gate.sv $(DFT_BUILD
   tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv
 DFT_SCAN_SCRIPTS = scripts/scan_netlist.tcl scripts/scan_trace.tcl scripts/check_input.tcl
 DFT_CUT_CHAIN ?= 3
+# Functional constraints of the layout under check
+DFT_SDC ?= flow/vavau_doa.sdc
 
 .PHONY: checks check-scan-shift check-reset check-utilisation check-clock-tree check-slvt check-chains \
   check-hold-buffers check-loop-slack check-loop-hold-buffers
@@ -80,16 +82,19 @@ check-reset: $(DFT_BUILD)/reset.f tb/vavau_doa_reset_tb.sv
 	$(call SIMULATE,$(DFT_BUILD)/reset.f,vavau_doa_reset_tb,1)
 
 # Starting utilisation of the floorplan, from the DEF that the floorplan
-# stage writes beside its database
+# stage writes beside its database. Given UTILISATION_MAX (a speed grade in
+# the frozen outline), the layout named is held under that share instead.
+UTILISATION_MAX ?=
 check-utilisation: | $(DFT_FLOORPLAN_DEF)
-	CHECK_LAYOUT=$(DFT_FLOORPLAN_DEF) $(DFT_ROUTER) scripts/check_utilisation.tcl
+	CHECK_LAYOUT=$(DFT_FLOORPLAN_DEF) $(if $(UTILISATION_MAX),CHECK_UTILISATION_MAX=$(UTILISATION_MAX)) \
+	  $(DFT_ROUTER) scripts/check_utilisation.tcl
 
 # Skew and insertion delay of each clock on the routed layout, with the
 # parasitics that the final stage extracted
 DFT_ROUTED ?= $(DFT_RESULTS)/6_final.odb
 DFT_ROUTED_SPEF ?= build/flow/6_final.spef
 DFT_CORNER_ENV = set -a; . $(DFT_CORNER_LIBS); set +a;
-DFT_CLOCK_CHECK = CHECK_SDC=flow/vavau_doa.sdc PLATFORM_DIR=$(DFT_PLATFORM) $(DFT_ROUTER) scripts/check_clock_tree.tcl
+DFT_CLOCK_CHECK = CHECK_SDC=$(DFT_SDC) PLATFORM_DIR=$(DFT_PLATFORM) $(DFT_ROUTER) scripts/check_clock_tree.tcl
 
 check-clock-tree: | $(DFT_ROUTED) $(DFT_ROUTED_SPEF) $(DFT_CORNER_LIBS)
 	status=0; for corner in slow fast; do \
@@ -161,7 +166,7 @@ check-loop-slack: | $(LOOP_TIMING)
 
 # No hold buffer on a functional setup path of the loop groups
 check-loop-hold-buffers: | $(DFT_ROUTED) $(DFT_ROUTED_SPEF) $(DFT_CORNER_LIBS)
-	$(DFT_CORNER_ENV) CHECK_LAYOUT=$(DFT_ROUTED) CHECK_SPEF=$(DFT_ROUTED_SPEF) CHECK_SDC=flow/vavau_doa.sdc \
+	$(DFT_CORNER_ENV) CHECK_LAYOUT=$(DFT_ROUTED) CHECK_SPEF=$(DFT_ROUTED_SPEF) CHECK_SDC=$(DFT_SDC) \
 	  $(ROUTER_EXE) -threads 4 -exit scripts/check_loop_hold_buffers.tcl
 
 # Fault of the last check: a hold buffer in front of a running-best register,

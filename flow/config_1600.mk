@@ -1,0 +1,32 @@
+# Vavau-DOA speed grade 1600 layout settings
+#
+# Release 1.1's settings, with only what the grade changes, stage by stage.
+# The netlist is the patched copy synthesised at 625 ps, and the
+# constraints are the grade's, both named by the Makefile.
+
+include $(FLOW_DIR)/config.mk
+
+# Floorplan: the outline, macro columns and supply grid stay as they are.
+# Every signal pin takes its layer, shape and position from release 1.2's
+# layout (FOOTPRINT_DEF, named by the Makefile), so that the grade drops
+# into the same hole.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins_copy.tcl
+
+# Repair after the tree: no extra setup uncertainty at the accumulators.
+# Release 1.1 aimed its repairs 65 ps further at them to keep release 1.0's
+# loop slack, for 2.2 points of SLVT. Without it the grade's loops ended at
+# +38.5 ps (accumulator) and +94.4 ps (running best) in the flow's final
+# report and at +43.2 and +100.2 ps at sign-off (run R30): sign-off reads
+# them better than the flow, so no over-constraint is needed for the
+# correlation, and the grade's plan sets no loop floor beyond its clock.
+export LOOP_SETUP_EXTRA = 0
+
+# Hold margin of the repairs: release 1.1's 11 ps, derived again from this
+# layout's correlation (run R30, per endpoint at FF, sign-off less the
+# global-route estimate that the last hold repair reads). The endpoints
+# that the estimate put under 15 ps ended at +11.0 ps or more at sign-off;
+# the least sign-off slack, +5.0 ps, lies on a scan link that the estimate
+# put at 19.8 ps and the routing took down (final stage 9.8 ps). A margin
+# of 15 ps (run R31) would not have reached that link, and put 7,667 hold
+# buffers on the layout, over the 5,600 of the target, mostly on scan links.
+export HOLD_SLACK_MARGIN = 11
