@@ -30,3 +30,10 @@ export LOOP_SETUP_EXTRA = 0
 # of 15 ps (run R31) would not have reached that link, and put 7,667 hold
 # buffers on the layout, over the 5,600 of the target, mostly on scan links.
 export HOLD_SLACK_MARGIN = 11
+
+# Global route: M2 keeps 25% of its tracks in reserve in place of release
+# 1.1's 30%. With 30% the grade's first global route ended one track over
+# on one M2 gcell edge at (128.8, 95.2) um (capacity 17, demand 18; run
+# R30), which the route gate refuses, while M2 was 17% used overall; with
+# 25% it ended with no overflow and the same slack (run R32).
+export ROUTE_ADJUST_M2 = 0.25
