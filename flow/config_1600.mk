@@ -37,3 +37,13 @@ export HOLD_SLACK_MARGIN = 11
 # R30), which the route gate refuses, while M2 was 17% used overall; with
 # 25% it ended with no overflow and the same slack (run R32).
 export ROUTE_ADJUST_M2 = 0.25
+
+# Clock tree stage: a repeater halfway along each input net whose loads lie
+# more than 50 um from the port's buffer, before the repair. The timing
+# model took the 86 um wire from ahb_hwdata[26]'s port buffer to its table
+# registers 13.7 ps more pessimistically than flat timing (hold at SS, run
+# R32), past the 12 ps that the hand-off trial allows; with 15 input nets so
+# repeated the worst difference was 11.2 ps (run R34). Buffering every wire
+# over 60 um (run R33) took SLVT to 24.7% and brought the overflow back.
+export PORT_REPEATER_LENGTH = 50
+export PORT_REPEATER_CELL = BUFx4_ASAP7_75t_L
