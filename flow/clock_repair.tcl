@@ -145,11 +145,11 @@ write_db $::env(RESULTS_DIR)/4_0_tree.odb
 # Repair slew and load, pad the scan links that miss hold on their own
 # branches, then repair setup and hold at both corners. Where the settings
 # give PORT_REPEATER_LENGTH (the speed grade), long input nets get a
-# repeater first.
+# repeater once slew and load are repaired.
+repair_design_helper
 if {[info exists ::env(PORT_REPEATER_LENGTH)] && $::env(PORT_REPEATER_LENGTH) > 0} {
   source $::env(FLOW_DIR)/port_repeaters.tcl
 }
-repair_design_helper
 estimate_parasitics -placement
 # Free the kit's hold buffers for this stage's hold repair and padding; the
 # global-route stage bars them again with the other fractional drive cells
