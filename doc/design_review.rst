@@ -236,3 +236,60 @@ R27 are in the run records (Vavau-DOA runs, section Release 1.2).
      - core_reset and ahb_reset runs, each with S set and detections in
        flight, every result checked against the model; a mutant that clears
        S on the AHB reset fails ahb_reset
+
+Speed grade 1600
+----------------
+
+Findings on the plan's section Speed grade 1600, each with the case that
+shows it, the fix that the plan took, and the run or test that covers it.
+Runs R29 to R36 are in the run records (Vavau-DOA runs, R29 to R36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - A power goal of 166 mW leaves 3.9 mW over 162.1 mW (release 1.2
+       scaled by 678/625), while the cell-area goal allows 6.3% more cells,
+       about 8.5 mW at the mean power per area. Past about 10,840 um2 of
+       cells the power goal fails with the area goal still met.
+     - medium
+     - The grade's power goal is at most 170 mW, consistent with the
+       11,200 um2 area goal; the static drop at 170 mW is about 2.83%,
+       under the 3% limit.
+     - the grade's sign-off goals on power and cell area and its ir check
+       (R35, R36)
+   * - DR-21
+     - Macros may move inside the outline under the unchanged M8 grid,
+       whose pitch and offset were fitted so that straps of both nets cross
+       every macro twice; a beam buffer moved by part of a pitch could sit
+       under fewer straps. The identical abstract also hides a higher
+       supply current.
+     - medium
+     - Macros move across the M8 straps by whole pitches, or the offset is
+       chosen again; the integration notes give the grade's supply
+       current. The grade moved no macro. With the 2.16 um pitch, two or
+       three 0.5 um straps of each net lie wholly over a 6 um beam buffer at
+       any offset inside the core.
+     - the floorplan check (macro_straps) on the floorplan, placed and
+       final layouts of release 1.1 and of the grade and on the ECO's final
+       layout; ``make grade-check-floorplan-straps-fail``, which fails the
+       strap count on a beam buffer shifted out from under the grid's east
+       end; integration notes, section Speed grade 1600
+   * - DR-22
+     - At 625 ps, hclk's 2.5 ns is exactly four clk_core cycles, so the
+       grade's bench would see every crossing, reset release and first
+       access after a reset at one phase only, and the netlist simulation
+       of the new layout would lose that coverage.
+     - medium
+     - The grade's bench clocks clk_core at 624 ps (grade/design.json),
+       whose phase against hclk walks in 4 ps steps, with power taken
+       0.16% high.
+     - the grade's bench and gatesim checks at 624 ps, every run among
+       them, the reset and threshold runs too (R35, R36); CI runs the
+       grade's bench

@@ -11,7 +11,9 @@ specification, section Ports), and the floorplan and clock tree in the plan
 
 Release 1.2 is ECO 1 on release 1.1's routed database: THRESHOLD gains a
 minimum pair separation, and the block's ports, outline, pins, supply grid
-and constraints are those of release 1.1 (section Release 1.2). Every figure
+and constraints are those of release 1.1 (section Release 1.2). Release 1.3
+adds speed grade 1600, the same block with clk_core at 625 ps in the same
+footprint; what differs between the grades is in section Speed grade 1600. Every figure
 in these notes comes from the release run R23 (Vavau-DOA runs, R19 to R23:
 hold-repair recovery and release 1.1), a clean build of release 1.1's
 commit, unless it names another run. Release 1.1 has the RTL, outline,
@@ -525,6 +527,79 @@ above.
        registers by their release 1.1 names
 
 The figures of the ECO's trials are in the run records (R28).
+
+Speed grade 1600 (release 1.3)
+------------------------------
+
+Release 1.3 adds speed grade 1600: the same block with clk_core at 625 ps
+(1.6 GHz) at SS, and release 1.2's function. It drops into the same hole
+as release 1.2. ``make grade-handoff`` builds its views into
+``build/g1600/handoff/`` by the same rules, from the grade's constraints,
+and tries them as above.
+
+What stays the same between the grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - both grades
+   * - abstract (vavau_doa.lef)
+     - equal line for line (``make grade-check-lef`` against release 1.2's;
+       a fault-registered check of the grade's sign-off): outline 203.31 x
+       140.40 um, every pin on the same edge, layer and position, the same
+       supply pins and obstructions
+   * - pins and pin order
+     - the grade's floorplan copies every signal pin, fixed, from release
+       1.2's layout
+   * - supply grid
+     - the same M1, M2, M5, M8 and M9 straps and offsets, the same bump
+       plan (section Supply)
+   * - ports, register map, behaviour
+     - release 1.2's (the interface specification); the netlists differ
+   * - shift mode
+     - the same constraints, 10 ns on both clocks
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - speed grade 1600
+   * - clk_core period (SDC)
+     - 678 ps
+     - 625 ps
+   * - test ports, functional mode
+     - 203.4 ps outside (30%)
+     - 187.5 ps outside (30%)
+   * - one-period crossing bounds into clk_core, rst_core_n
+     - 678 ps
+     - 625 ps; ahb_hresetn into clk_core 1,825 ps
+   * - inside the block behind a detection input, ahead of a result output
+     - 358 ps, 388 ps
+     - 305 ps, 335 ps
+   * - Liberty models
+     - vavau_doa_ss.lib, vavau_doa_ff.lib of release 1.2's layout
+     - the grade's own, with the grade's arcs; pick the pair that matches
+       the grade placed
+   * - GDS, netlist, SPEF
+     - release 1.2's layout
+     - the grade's own layout, netlist and parasitics
+   * - power at TT on the workload
+     - 149.46 mW
+     - 161.22 mW
+   * - supply current at TT (0.7 V), from that power
+     - 213.5 mA
+     - 230.3 mA
+
+The grade's supply current is 1.079 times release 1.2's through the
+same pins and straps. Its own static drop, with the bumps of section
+Supply, is 2.67% (18.7 mV) on VDD and 1.98% on VSS (run R35), under the 3%
+limit; the SoC's own drop analysis must take the grade's current where
+the grade is placed. The hand-off trials' figures of the grade are in the
+run records (R35, R36).
 
 Not tried
 ---------

@@ -911,6 +911,54 @@ four links behind them, and three at each of the six cut points that
 moved, 46 in all (run R26). The hold padding of a link belongs to its SI pin and moves with
 it. No chain ends on a synchroniser's first stage.
 
+Tests of the change
+~~~~~~~~~~~~~~~~~~~
+
+The patched bench (eco/tb.patch) checks every result against the model
+under S = 0 (every run that leaves bits [21:16] at zero), 1, 2, 32 and 63,
+with pairs at S - 1, S and S + 1 where they exist, the test passing and
+failing, in the cases separation and separation_low; writes T and S in one
+write with the engine idle and with detections in flight (threshold run);
+and sets S before each reset alone in mid-traffic (core_reset, ahb_reset).
+
+From release 1.3 the threshold run also writes THRESHOLD across a decision:
+on the last detection of separation_low, whose result under T of one write
+and S of the other differs from both pairs, the write lands at 24 points
+one hclk period apart over the last 80 cycles before its result is handed
+over. Every result must equal the model under one of the two pairs, never
+a mix (interface specification, section Where requests meet). ``make
+eco-bench-faults`` runs that test alone (``+test=separation_window``) and the
+whole threshold run on the patched RTL, where both pass, and on planted
+faults, each in a copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - window test
+     - threshold run
+   * - S taken from the live core copy, not the sample (live)
+     - fails
+     - fails
+   * - distance taken as i - j (swapped)
+     - fails
+     - fails
+   * - > in place of >= (strict)
+     - passes: its detection lies one beam apart under S of 1 and 2, where
+       > and >= give the same result
+     - fails (the settled cases at distance S)
+   * - release 1.1's RTL
+     - fails
+     - fails
+
+Before the window test, the live fault passed every run of the bench:
+results handed over near a write may use either pair, and no run wrote S
+between a detection's sample and its compare.
+
+The bench patch and the window test were written by the author of the RTL
+patch; no second engineer was available, so the specification's
+independent bench for the change is not met (README, open items).
+
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
@@ -947,3 +995,284 @@ Release 1.1's own target checks run on the ECO layout too (``make
 eco-checks eco-check-route``), and the ECO's abstract must equal release
 1.1's line for line (``make eco-check-lef``). ``make signoff`` signs off
 release 1.1 and then the ECO.
+
+Speed grade 1600 (release 1.3)
+------------------------------
+
+Release 1.3 adds a second speed grade of the same block: clk_core at 625 ps
+(1.6 GHz) at SS, 0.63 V, 100 C, with release 1.2's function, outline,
+pins, supply grid and abstract, so that an SoC can place either grade in
+the same hole. At 544 cycles a detection it gives 2.94 million detections
+a second. The function is release 1.2's: the grade is built from ECO 1's
+patched copy of the RTL (build/eco/src), and no RTL or model change is
+part of it. Release 1.1 and ECO 1 stay buildable and signed off from the
+same tree. The runs are R29 to R36 (Vavau-DOA runs, R29 to R36).
+
+Constraints
+~~~~~~~~~~~
+
+flow/vavau_doa_1600.sdc keeps the structure of release 1.1's constraints
+by clock and interface, and changes only what follows the clk_core
+period: the period (625 ps), the test ports' budget at 30% of it
+(187.5 ps), and the one-period bounds of the crossings into clk_core and of
+rst_core_n (625 ps; ahb_hresetn keeps the AHB budget plus one period,
+1,825 ps). The uncertainty (20 ps setup, 8 ps hold), the 5% derates, the
+SRAM derates, hclk at 2.5 ns, the shift constraints at 10 ns and the port
+budgets in ps stay: 300 ps on the detection stream, 270 ps on the results
+and 1.2 ns on AHB, so the block keeps 305 ps behind a detection input and
+335 ps ahead of a result output once the 20 ps of uncertainty is taken
+off. The delivered constraints (``make grade-handoff``) are written from
+this file at 625 ps.
+
+Synthesis
+~~~~~~~~~
+
+The patched copy is synthesised by the project's script against the
+grade's constraints, at a higher effort than release 1.1's (tools/README.rst,
+section Speed grade 1600). At the default effort the flow ended the clock
+tree stage 27.4 ps short on 438 endpoints (lane metric squares 273,
+beam-scan MACs 98, energy squares 39, decision products 23), and the
+global-route repair closed them only with 14,837 threshold swaps, 29.3%
+SLVT against the cap of 25% (run R29). The failing classes were logic
+depth, not wire: the higher effort's netlist met timing after the tree at
+19.8% SLVT (run R30).
+
+Flow settings
+~~~~~~~~~~~~~
+
+flow/config_1600.mk includes release 1.1's settings and holds only what
+the grade changes, by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setting
+     - release 1.1
+     - grade
+     - reason
+   * - floorplan
+     - FOOTPRINT_TCL
+     - flow/pins.tcl, placed by edge constraints
+     - flow/pins_copy.tcl
+     - every signal pin copied, fixed, from release 1.2's final DEF, so
+       that the pins and the abstract equal release 1.2's
+   * - clock tree
+     - LOOP_SETUP_EXTRA
+     - 65 ps
+     - 0
+     - sign-off reads the loops 5 to 6 ps better than the flow (R30), and
+       the grade sets no loop floor beyond its clock
+   * - clock tree
+     - PORT_REPEATER_LENGTH, PORT_REPEATER_CELL
+     - none
+     - 50 um, BUFx4
+     - a repeater halfway along each input net whose loads lie over 50 um
+       from the port buffer, so that the SS timing model follows flat
+       timing within the trial's 12 ps (R32: 13.7 ps on ahb_hwdata[26];
+       R34: 11.2 ps)
+   * - clock tree, global route
+     - HOLD_SLACK_MARGIN
+     - 11 ps
+     - 11 ps, derived again
+     - see Hold margin below
+   * - global route
+     - ROUTE_ADJUST_M2
+     - 0.30
+     - 0.25
+     - one track of overflow on one M2 gcell edge with 30% (R29, R30)
+
+Everything else is release 1.1's: the outline, the macro columns and
+their halos, the supply grid and its pitches and offsets, the clock
+regions and trunk, the scan chains, the placement density, the layer
+adjustments above M2 and the repair margins.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is release 1.2's. No macro moved: the failing paths of
+release 1.2's layout timed at 625 ps (732 endpoints, worst -27.2 ps) were
+the datapath's squares and products and the beam-scan MACs, none of them
+set by a long wire, so no path called for a macro move. The supply grid
+is unchanged, and the floorplan check counts at least two straps of each
+net over every macro on M8 and M5 on the grade's floorplan, placed and
+final layouts (DR-21). With the M8 pitch of 2.16 um and 0.5 um straps, two
+or three straps of each net lie wholly over a 6 um beam buffer at any
+offset inside the core, so a macro move inside the core keeps the count;
+the check is shown failing on a beam buffer shifted out from under the
+grid's east end (``make grade-check-floorplan-straps-fail``).
+
+Closure
+~~~~~~~
+
+Release 1.2's layout timed at 625 ps failed 732 endpoints by up to
+27.2 ps at SS: the lane metric pipelines (466), the beam-scan MACs (168,
+behind a select of fanout 19 and a rebuffered one of 23), the energy
+squares (64) and the decision's products (20); the loops kept +56.3 ps
+(accumulator) and +34.2 ps (running best). Each idea was judged at
+placement or global route, and detailed routing started only with no
+overflow and timing met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - judged at
+     - outcome
+   * - R29
+     - the grade's flow, default-effort netlist
+     - clock tree, global route
+     - -27.4 ps after the tree; +22.5 ps at global route only with 29.3%
+       SLVT, over the cap: stopped
+   * - R30
+     - synthesis at high effort
+     - clock tree, global route, sign-off
+     - +19.5 ps after the tree at 19.8% SLVT; sign-off +23.8 ps setup,
+       +5.0 ps hold; one track of M2 overflow
+   * - R31
+     - hold margin 15 ps
+     - final
+     - 7,667 hold buffers, over the target: not taken
+   * - R32
+     - 25% of M2 in reserve
+     - global route
+     - no overflow; sign-off +26.4 ps setup, +6.1 ps hold; the SS model
+       trial 13.7 ps off on ahb_hwdata[26]
+   * - R33
+     - every wire over 60 um buffered
+     - global route
+     - 24.7% SLVT and overflow again: not taken
+   * - R34
+     - repeaters on 15 long input nets
+     - global route, hand-off trials
+     - no overflow, both model trials within 12 ps: the release's layout
+
+The flow's final report of the release's layout (R34, rebuilt bit for bit
+by R35), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - clk_core
+     - +18.5
+     - +17.2
+     - +141.7
+     - +10.8
+   * - hclk
+     - +879.3
+     - +27.5
+     - +1,062.2
+     - +8.6
+   * - scan_accumulator
+     - +36.5
+     - +35.0
+     - +287.2
+     - +13.9
+   * - lane_running_best
+     - +87.2
+     - +38.8
+     - +304.4
+     - +14.0
+
+TNS is 0 in every group; in shift mode clk_core has +4,716.1 ps of setup
+at SS. Sign-off's figures of the same layout are in the README's targets
+table (R35). No violation was left for an ECO on the routed database: the
+routed skew repair is the flow's last timing step, as for release 1.1.
+
+Hold margin
+~~~~~~~~~~~
+
+The repairs' hold margin was derived again from the grade's own
+correlation (R30, ``make grade-hold-correlation``: per endpoint at FF,
+sign-off's slack less the flow's). The global-route estimate that the last
+hold repair reads was within -14.8 ps of sign-off on the 12,877 endpoints
+under 30 ps (one in a thousand -8.7 ps), and the final stage's extraction
+within -7.9 ps. Every endpoint that the estimate put under 15 ps ended at
++11.0 ps or more at sign-off. The least sign-off slack, +5.0 ps, was a scan
+link that the estimate put at 19.8 ps and the routing took down. A margin
+of 15 ps (R31) would not have reached that link, and put 7,667 hold
+buffers on the layout, over the target of 5,600, mostly on scan links,
+whose median slack lies near the raised padding target. The margin stays
+at 11 ps.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 1.1's: the same trunk, regions, region matching,
+threshold swaps and routed skew repair, on the grade's placement. The
+loops keep the tree's balance, since their paths start and end in the
+same registers and useful skew cannot help them. The grade's own checks
+hold clk_core skew to 30 ps and insertion to half the period, 312 ps, at
+SS (``make grade-checks``; run R35): late arrivals spread 15.8 ps and
+early 19.3 ps at SS, 17.1 and 17.2 ps at FF, and the latest sink is
+reached at 249.0 ps at SS (hclk: 240.5 ps, spread under 3.3 ps).
+
+Power and IR
+~~~~~~~~~~~~
+
+Power scales with the clock: release 1.2's 149.46 mW at 678 ps is about
+162 mW at 625 ps for the same energy per cycle, and the sizing that the
+faster clock needs adds to it. Sign-off measured 161.22 mW at TT on the
+workload run at 624 ps (goal at most 170 mW, DR-20), 1.079 times
+release 1.2's. The static drop with the same grid and bumps was 2.67% (18.7 mV) on
+VDD and 1.98% on VSS, under the 3% limit (run R35). The supply current
+that the SoC must plan for is in the integration notes (Vavau-DOA
+integration notes, section Speed grade 1600).
+
+Bench clock
+~~~~~~~~~~~
+
+With clk_core at exactly 625 ps, hclk's 2.5 ns is four cycles, so every
+crossing, reset release and first access after a reset would meet
+clk_core at one phase only. The grade's bench therefore clocks clk_core at
+624 ps (grade/design.json names 0.624 ns as the period that the bench
+applies, and 0.625 ns as the target), whose phase against hclk walks in
+4 ps steps: every run of the bench, and the netlist simulations of the
+synthesised and final netlists, ran at 624 ps (DR-22). It is 0.16% faster
+than the grade, so the cycle figures are unchanged and the power is taken
+slightly high.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+signoff/vavau_doa_1600.toml, named vavau_doa_1600, includes the grade's
+locked limits (the block's limits with clk_core at 0.625 ns) and release
+1.1's supply bumps, and names the patched RTL and testbench (through
+grade/design.json), the grade's netlists and layout. It has ECO 1's modes,
+crossings, macros, inserted scan ports, coverage exclusion, allowed latch
+and unread input, each with the same reason, and no frozen table: the
+grade is a new layout in the same footprint. Its goals and faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal or fault
+     - bound or check
+     - reason
+   * - power
+     - at most 170 mW
+     - DR-20: consistent with the area goal
+   * - cell area
+     - at most 11,200 um2
+     - about 6% more cells than release 1.2, final utilisation near 70%
+   * - grade_abstract_pin_moved
+     - ``make grade-check-lef`` fails on a moved pin
+     - the abstract must equal release 1.2's
+   * - grade_abstract_trial_pin_moved, grade_model_arc_scaled
+     - the abstract and SS model trials fail on spoiled views (release only)
+     - the views are tried as release 1.2's
+
+Release 1.1's own target checks run on the grade's layout with the grade's
+constraints (``make grade-checks grade-check-route grade-check-floorplan``):
+hold buffers at most 5,600, the loop groups reported at SS and FF with no
+hold buffer on their paths (their floor is the grade's clock), SLVT at most
+25% of cells, 8 chains balanced within one flop, clock skew and insertion,
+and the final utilisation against the share that the area goal leaves
+(69.9% of the core). ``make signoff`` signs off release 1.1, ECO 1 and the
+grade, each followed by its own checks.

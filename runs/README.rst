@@ -269,3 +269,66 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 70,953 cells, 10,539 um2 cells
      - r10_eco1.rst
+   * - R29
+     - speed grade 1600, default-effort netlist, to global route: 29.3% SLVT over the cap, one track of overflow (stopped, not routed)
+     - 22.5 (global route; -27.4 after the tree)
+     - 0 (-3,783 after the tree)
+     - 11.8 (flow)
+     - 1
+     -
+     - 72,997 cells, 29.3% SLVT
+     - r11_grade1600.rst
+   * - R30
+     - grade, high-effort netlist, to GDS and a whole sign-off (not recorded): every check passing but the abstract fault and the record; one track of overflow (not taken)
+     - 23.8 (extracted)
+     - 0
+     - 5.0
+     - 1
+     - 0
+     - 72,965 cells, 10,901 um2 cells, 21.4% SLVT
+     - r11_grade1600.rst
+   * - R31
+     - grade, hold margin 15 ps (not taken)
+     - 27.4 (flow)
+     - 0
+     - 9.5 (flow)
+     - 1
+     - 0
+     - 78,391 cells, 7,667 hold buffers
+     - r11_grade1600.rst
+   * - R32
+     - grade, 25% of M2 in reserve: no overflow; the SS model trial 13.7 ps off on one port (not taken)
+     - 26.4 (extracted)
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 72,980 cells, 21.5% SLVT
+     - r11_grade1600.rst
+   * - R33
+     - grade, every wire over 60 um buffered (not taken)
+     - 22.4 (flow)
+     - 0
+     - 11.9 (flow)
+     - 1
+     - 0
+     - 73,441 cells, 24.7% SLVT
+     - r11_grade1600.rst
+   * - R34
+     - grade, repeaters on 15 long input nets: both model trials within 12 ps (taken)
+     - 18.5 (flow)
+     - 0
+     - 10.8 (flow)
+     - 0
+     - 0
+     - 73,182 cells, 22.2% SLVT, 2,363 hold buffers
+     - r11_grade1600.rst
+   * - R35
+     - release 1.1, ECO 1 and the grade signed off with the figures recorded (``--record``), commit ``031eeda``: SIGNOFF PASS for all three, every own check passing
+     - 22.8 (grade, extracted)
+     - 0
+     - 5.6 (grade)
+     - 0
+     - 0
+     - 73,182 cells, 10,913 um2 cells, 161.22 mW
+     - r11_grade1600.rst

@@ -37,3 +37,22 @@ vavau_doa-eco1,setup_slack_ns,0.030455
 vavau_doa-eco1,synth_cells,66929
 vavau_doa-eco1,timed_endpoints,57097
 vavau_doa-eco1,wire_length_um,357575
+vavau_doa_1600,bench_cycles_per_detection,523
+vavau_doa_1600,bench_latency_cycles,1078
+vavau_doa_1600,bench_paced_cycles_per_detection,544
+vavau_doa_1600,bench_power_from_ns,45445
+vavau_doa_1600,bench_power_to_ns,55235.5
+vavau_doa_1600,cell_area_um2,10912.9
+vavau_doa_1600,core_area_um2,27078.6
+vavau_doa_1600,die_area_um2,28544.7
+vavau_doa_1600,die_aspect_ratio,1.44808
+vavau_doa_1600,excepted_endpoints,261
+vavau_doa_1600,exceptions,9
+vavau_doa_1600,hold_slack_ns,0.005631
+vavau_doa_1600,max_delays_ns,4.95
+vavau_doa_1600,period_ns,0.625
+vavau_doa_1600,power_mw,161.222
+vavau_doa_1600,setup_slack_ns,0.02283
+vavau_doa_1600,synth_cells,68123
+vavau_doa_1600,timed_endpoints,57097
+vavau_doa_1600,wire_length_um,370302

@@ -8,92 +8,109 @@ of targets on a 128-bit AXI4-Stream port. Two targets are declared only when
 the pair fit beats the single angle by the threshold T and, from release
 1.2, the pair lies at least MIN_SEPARATION grid steps apart. Tables, T and
 the separation are loaded over AHB-Lite. It is delivered as one flat ASAP7
-hard macro with 18 SRAM macros, clocked at 1.475 GHz (678 ps) at the SS
-corner.
+hard macro with 18 SRAM macros, in two speed grades: clk_core at 1.475 GHz
+(678 ps) at the SS corner, and from release 1.3 at 1.6 GHz (625 ps).
 
-![Routed layout of release 1.2, the 136 cells of ECO 1 marked, run R27](runs/layout_eco1.png)
+![Routed layout of speed grade 1600, run R35](runs/layout_1600.png)
+
+## Grades
+
+Two speed grades of the same block stand in this tree, with one function,
+one outline, one pin plan, one supply grid and one abstract, so that an
+SoC can place either in the same hole:
+
+| grade | clk_core at SS | sign-off configuration | layout | release |
+|---|---|---|---|---|
+| 1475 (release 1.2) | 678 ps, 1.475 GHz | `signoff/vavau_doa_eco1.toml` | ECO 1 on release 1.1's routed database, `build/eco/` | 1.2 |
+| 1600 | 625 ps, 1.6 GHz | `signoff/vavau_doa_1600.toml` | its own full flow from the patched RTL, `build/g1600/` | 1.3 |
+
+Release 1.1 (`signoff/vavau_doa.toml`, `build/flow/`) stays buildable and
+signed off beside them, and its routed database is where ECO 1 starts.
 
 ## Status
 
-Release 1.2 is ECO 1 on release 1.1's routed database: THRESHOLD gains
-MIN_SEPARATION in bits [21:16] (plan, section ECO 1). Release 1.1's RTL,
-testbench, cases, constraints and flow are unchanged and still rebuild its
-database; the change is a set of patches and scripted stages in `eco/`
-with its own sign-off configuration, `signoff/vavau_doa_eco1.toml`. One
-`make signoff` signs off both. The release run R28, a clean build of the
-release commit `21dbe84`, gave SIGNOFF PASS for both at the release bars,
-with every own target check passing on both layouts and every hand-off
-trial passing; nothing stands in `signoff/pending`. The figures below are the ECO's, from R27; the
-run records are in `runs/` (Vavau-DOA runs), the sign-off's figures in
-`runs/signoff.csv`.
+Release 1.3 adds speed grade 1600 (plan, section Speed grade 1600). The
+grade is built from ECO 1's patched RTL, synthesised against its own
+constraints at 625 ps, and laid out by the full flow with only the
+settings that differ from release 1.1's (`flow/config_1600.mk`): pins
+copied from release 1.2's layout, no loop over-constraint, 25% of M2 in
+reserve, and repeaters on 15 long input nets. No RTL or model change, no
+macro move. One `make signoff` signs off release 1.1, ECO 1 and the grade.
+The record run R35, `make signoff SIGNOFF_FLAGS=--record` on commit `031eeda`,
+gave SIGNOFF PASS for all three configurations with every own check
+passing on every layout; nothing stands in `signoff/pending`.
 
-| target | specification or plan | measured (ECO 1) | run or test |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS, both corners, both modes, release 1.1 and the ECO | SIGNOFF PASS for both at the release bars | R28 |
-| hand-off views | built from the ECO database and tried | every pin reached, every port's model slack within 12 ps of flat timing (worst 10.13 ps), abstract equal to release 1.1's | R28, `make eco-handoff` |
-| change size (ECO goals) | at most 300 cells added, 50 removed, 0 moved, 1,500 nets rerouted | 136 added, 0 removed, 0 resized, 0 moved, 219 nets rerouted | R27, frozen |
-| frozen layout | pins, pin order, outline, placement and clock tree of release 1.1 kept, new sinks listed | unchanged but the 24 listed clock sinks; abstract LEF equal to release 1.1's | R27, own check |
-| clock | 678 ps at SS; ECO at least +25 ps | setup slack +30.5 ps at SS, +183.1 ps at FF (functional); +4.74 ns in shift mode; TNS 0 | R27 |
-| hold | met at FF | +9.9 ps at FF, +30.0 ps at SS (functional), +22.2 ps at SS (shift) | R27 |
-| loop groups | at release 1.0's +75.4 and +59.0 ps at SS or better, no hold buffer on their paths | setup +109.3 and +87.2 ps at SS, +344.9 and +331.1 ps at FF; hold +38.6 and +38.5 ps at SS; 0 of 648 endpoints behind a hold buffer | R27, own checks |
-| hold buffers | at most 5,600 | 2,037 (release 1.1: 2,036) | R27, own check |
-| cell area | at most 10,800 um2 | 10,538.5 um2 (release 1.1: 10,519.2) | R27, goal |
-| power | at most 150.4 mW at TT on the workload | 149.46 mW (release 1.1: 149.42) | R27, goal |
-| throughput | at most 544 cycles a detection, sustained | 523 cycles (saturated workload) | bench run workload |
-| paced source | 544 cycles | 544 cycles (one beat every 136 cycles) | bench run paced |
-| latency | at most 1,100 cycles | 1,078 cycles (longest in the workload) | bench run workload |
-| minimum separation | S = 0, 1, middle, 63; pairs at S - 1, S, S + 1 with the test passing and failing; (T, S) written idle and in flight | every result equal to the model: 19 detections in two new cases under S = 1, 2, 32 and 63, S = 0 in every other case | bench run threshold |
-| resets | each reset alone, in mid-traffic and with an access in the first cycle after it; the core copy of S follows T's | all pass, S set in mid-traffic for both resets | bench runs core_reset, ahb_reset, first_after_reset, status_poll |
-| size | about 80,000 placed cells | 70,953 standard cells, 66,929 synthesized | R27 |
-| outline aspect | 1.3 to 1.6 | 1.448 (die 203.31 x 140.40 um, the frozen outline) | R27 |
-| starting utilisation | 66% | 65.8% at the floorplan, 67.9% at the end | R27, own check |
-| SLVT share | at most 25% of cells | 16.3% | R27, own check |
-| static IR drop | at most 3% per rail | 2.49% (17.4 mV) VDD | R27 |
-| routing layers | signals on M1 to M7 | signals on M2 to M7, supply on M8 and M9 | R27 |
-| scan | 8 chains balanced within one flop | six of 1,367 and two of 1,366 flops, 46 links rewired | R27, own check |
-| clock skew | 30 ps over all sinks (plan) | clk_core 10.0 ps (late) and 16.0 ps (early) at SS, 15.5 and 16.6 ps at FF | R27, own check |
-| insertion delay | at most 339 ps at SS (plan) | 247.7 ps clk_core, 241.8 ps hclk | R27, own check |
-| router DRC, overflow | none | 0 and 0 | R27 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | R27 |
+The figures of the grade are R35's, on commit `031eeda`; release 1.2's are
+R27's, on commit `c9e2bd1`. The run records are in `runs/` (Vavau-DOA runs),
+the sign-off's figures in `runs/signoff.csv`.
 
-What changed in release 1.2 (`runs/r10_eco1.rst`; plan, section ECO 1):
+| target | specification or plan (grade 1600) | speed grade 1600 (R35) | release 1.2 (R27) | run or test |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed, goals 7 of 7 | SIGNOFF PASS (R28) | R35, R36 |
+| clock | 625 ps at SS (678 ps for release 1.2) | setup +22.8 ps at SS, +149.8 ps at FF (functional); +4.72 ns in shift mode; TNS 0 | +30.5 ps at SS, +183.1 ps at FF; +4.74 ns shift | R35 |
+| hold | met at SS and FF in both modes | +5.6 ps at FF, +14.4 ps at SS (functional); +5.6 at FF ps (shift) | +9.9 ps at FF, +30.0 ps at SS | R35 |
+| port budgets | 300, 270 and 1,200 ps outside the block | met in the grade's constraints (sdc and slack checks) | met | R35 |
+| loop groups | reported at SS and FF, no hold buffer on their paths | setup +36.5 (accumulator) and +87.2 ps (running best) at SS in the flow, +40.1 and +92.2 ps at sign-off; +287.2 and +304.4 ps at FF; 0 of 648 endpoints behind a hold buffer | +109.3 and +87.2 ps at SS | R35, own checks |
+| power | at most 170 mW at TT on the workload (goal) | 161.22 mW at 624 ps | 149.46 mW at 678 ps | R35, goal |
+| cell area | at most 11,200 um2 (goal) | 10,912.9 um2 | 10,538.5 um2 | R35, goal |
+| SLVT share | at most 25% of cells | 22.2% (16,221 of 73,182) | 16.3% | R35, own check |
+| hold buffers | at most 5,600 | 2,363 | 2,037 | R35, own check |
+| clock skew | at most 30 ps (clk_core) | 15.8 ps late and 19.3 ps early at SS, 17.1 and 17.2 ps at FF | 10.0 and 16.0 ps at SS | R35, own check |
+| insertion delay | at most half the period at SS: 312 ps (339 ps) | 249.0 ps clk_core, 240.5 ps hclk | 247.7 ps | R35, own check |
+| static IR drop | at most 3% per rail | 2.67% (18.7 mV) VDD, 1.98% VSS | 2.49% VDD | R35 |
+| utilisation | measured; the area goal leaves 69.9% | 68.8% at the end (66.9% at the floorplan) | 67.9% at the end | R35, own check |
+| routing layers | signals on M1 to M7 | signals on M2 to M7, supply on M8 and M9 | the same | R35 |
+| router DRC, overflow | none | 0 and 0 | 0 and 0 | R35, route gate |
+| footprint | outline, pins, supply grid and abstract of release 1.2 | abstract equal to release 1.2's line for line; pins copied fixed; grid unchanged, at least two straps of each net over every macro | (the reference) | R35, own checks |
+| scan | 8 chains balanced within one flop | six of 1,367 and two of 1,366 | the same | R35, own check |
+| throughput | at most 544 cycles a detection | 523 cycles (workload at 624 ps) | 523 cycles | bench run workload |
+| latency | at most 1,100 cycles | 1,078 cycles | 1,078 cycles | bench run workload |
+| die area, aspect | frozen outline, 1.3 to 1.6 | 203.31 x 140.40 um, 1.448 | the same | R35 |
+| hand-off views | built, checked and tried as for release 1.2 | 436 of 436 pins reached; every port's model within 12 ps of flat timing, worst 11.18 ps (hold of ahb_hwdata[26] at SS); abstract equal to release 1.2's | within 12 ps (worst 10.13 ps) | R34 (the same layout), R36, `make grade-handoff` |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | R35 |
 
-* THRESHOLD.MIN_SEPARATION (S), bits [21:16], reset 0: TARGETS is 2 only
-  when also J2 - I2 >= S. S = 0 and S = 1 give release 1.1's results. The
-  interface specification gives the field, the rules for requests that
-  meet, and the resets.
-* The RTL, model, case generator and testbench changes are patches in
-  `eco/`, applied by `make eco-source` to a copy in `build/eco/src`, whose
-  synthesis is the reference netlist of the change.
-* `make eco` edits release 1.1's routed database in five saved stages:
-  24 flops on their registers' existing load enables and leaf clocks, the
-  separation unit, one AND on the two-target signal and the read data
-  terms, placed with every other cell locked; the scan order recut into
-  eight balanced chains; hold of the changed endpoints; the changed nets
-  routed again; the flow's final stage.
-* The ECO's sign-off configuration holds a frozen table against release
-  1.1's DEF and goals on the change's size, setup, area and power; release
-  1.1's own checks run on the ECO layout too, and its abstract must equal
-  release 1.1's.
+What changed in release 1.3 (`runs/r11_grade1600.rst`; plan, section Speed
+grade 1600):
+
+* `flow/vavau_doa_1600.sdc`: release 1.1's constraints with the period,
+  the test ports' 30% and the one-period crossing bounds at 625 ps.
+* The grade's synthesis of the patched copy at a higher effort
+  (`tools/README.rst`): at the default effort the clock tree stage missed
+  by 27.4 ps on 438 endpoints and the repair needed 29.3% SLVT (R29).
+* `flow/config_1600.mk` and `grade/grade.mk`: the full flow into
+  `build/g1600/`, with the settings above, each with its run and reason.
+  The repair's hold margin was derived again from the grade's correlation
+  and stays at 11 ps (R30, R31).
+* `signoff/vavau_doa_1600.toml` with the locked grade limits, ECO 1's
+  modes, crossings, macros and exceptions, the power and area goals, and
+  the abstract's equality with release 1.2's as a fault-registered check.
+* The grade's bench clocks clk_core at 624 ps (DR-22).
+* ECO 1's bench gains a test that writes THRESHOLD across a decision,
+  and `make eco-bench-faults` shows the separation tests failing on
+  planted faults; the live-copy fault had passed every earlier run.
+* Release 1.1's own checks take the layout's constraints and period, the
+  floorplan check counts the straps over every macro on the final layouts
+  of all three, and a shifted-macro fault shows that count failing.
 
 What stays open, and what was not done:
 
-* The testbench patch was written by the author of the RTL patch. No second
-  engineer was available in this job, so the requirement that the bench be
-  written from the interface text by someone else is not met; the bench was
-  shown to fail on release 1.1's RTL (four runs) and on an RTL mutant that
-  clears S with the AHB reset (ahb_reset).
-* Two mutants survive the bench, as in release 1.1 (a bridge synchroniser's
-  reset in the core half, and the test enable of a lane clock gate). No
-  legal input shows either; the tests tried and the reasons are in
-  `runs/r08_release.rst`.
-* The ECO's placement estimate of hold was 32 ps above the extracted figure
-  at a rewired scan head in R25; the final reports and the sign-off are the
-  figures that count, and the repair stage now pads SI pins in the
-  functional view as well.
-* The 11 ps hold margin of release 1.1 was derived from release 1.0's
-  layout (release 1.1, below); sign-off's least hold slack is +9.9 ps on
-  the ECO layout and +9.4 ps on release 1.1's.
+* The bench for ECO 1 is still not from a second author. No second
+  engineer was available in this job; the new window test and the
+  planted faults were written by the author of the RTL patch. The bench
+  covers S = 0, 1, 2, 32 and 63, pairs at S - 1, S and S + 1, (T, S) written
+  idle, in flight and across a decision, and each reset alone with S set;
+  the > for >= fault is caught by the threshold run's settled cases but not
+  by the window test on its own.
+* The grade's SS model trial passes with 1.2 ps to spare: hold of
+  ahb_hwdata[26] is 11.18 ps more pessimistic in the model than in flat
+  timing, against the trial's 12 ps (R34).
+* The high-fanout selects of the beam-scan MACs were not cloned: the
+  higher-effort netlist left their paths at +29 ps in the flow (R32), and
+  the select of fanout 20 still stands on the worst one.
+* Two mutants survive the bench, as in release 1.1 (`runs/r08_release.rst`).
+* The 11 ps hold margin's least sign-off figure lies on a scan link that
+  the routing took down after every repair (R30); the grade's least hold
+  slack at sign-off is +5.6 ps.
 * The SRAM macros have typical-only timing views, closed with 10% derates,
   so paths through them are estimates; the GDS holds no SRAM layout.
 * The views were tried in a scratch top only (doc/integration.rst, section
@@ -115,7 +132,7 @@ its asap7 platform, Yosys, Verilator, KLayout and Python 3.
 | `make check-floorplan` | holds the layout to the floorplan and scan targets |
 | `make checks` | scan shift simulation, four-state reset simulation, utilisation, clock tree, SLVT share, chain balance, hold-buffer count and the loop groups' setup and hold buffers |
 | `make check-route` | the route gate: router DRC, unrouted nets, overflow, slack |
-| `make signoff` | the flow and the ECO to GDS, the whole sign-off of release 1.1 and then of ECO 1, each with its own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars and builds both layouts' views first |
+| `make signoff` | the flow, the ECO and the grade to GDS, the whole sign-off of release 1.1, of ECO 1 and of the grade, each with its own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars and builds every layout's views first |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC into `build/handoff/`, each checked |
 | `make handoff-trial` | the abstract in an empty top, and each model against flat timing port by port |
 | `make handoff-trial-fails` | each trial failing on a spoiled view |
@@ -125,6 +142,14 @@ its asap7 platform, Yosys, Verilator, KLayout and Python 3.
 | `make eco-checks eco-check-route eco-check-lef` | release 1.1's own checks and route gate on the ECO layout, and the abstract comparison |
 | `make eco-equivalence` | the ECO's final netlist against the patched RTL |
 | `make eco-handoff` | the hand-off views of the ECO layout in `build/eco/handoff/`, built, checked and tried |
+| `make eco-bench-faults` | the separation tests on the patched RTL and on planted faults of the compare |
+| `make grade` | speed grade 1600: the patched copy synthesised at 625 ps and the full flow into `build/g1600/` |
+| `make grade-paths STAGE=4_cts` | the grade's setup endpoints of a stage by unit, with the worst paths of each |
+| `make grade-checks grade-check-route grade-check-floorplan grade-check-lef` | release 1.1's own checks, route gate, floorplan check and the abstract comparison on the grade |
+| `make grade-equivalence` | the grade's final netlist against the patched RTL |
+| `make grade-hold-correlation` | the grade's hold correlation, flow against a sign-off run, per endpoint |
+| `make grade-handoff` | the grade's hand-off views in `build/g1600/handoff/`, built, checked and tried |
+| `make grade-picture` | the grade's layout picture, `build/g1600/layout.png` |
 | `make ci` | what CI runs |
 
 The test command is:
@@ -132,17 +157,26 @@ The test command is:
     make ci
 
 It runs the bench, coverage and mutants through the sign-off command, the
-model's self-check, the ECO's patched copy and its bench, the flow at full
-size to GDS, the floorplan check, the sign-off's early constraint check on
-the placed DEF, the route gate (router DRC, unrouted nets, overflow, slack),
-the equivalence of the final netlist with the RTL, and then the ECO stages
-with their route gate and the equivalence of the ECO's netlist with the
-patched RTL. Left out of CI, for its time: the ECO's whole sign-off (18
-minutes) and its hand-off views, which `make signoff` runs. `build/` may be
-a link to a scratch folder.
+model's self-check, the ECO's patched copy and its bench, the separation
+tests on planted faults, the grade's bench at 624 ps, the flow at full size
+to GDS, the floorplan check, the sign-off's early constraint check on the
+placed DEF, the route gate (router DRC, unrouted nets, overflow, slack), the
+equivalence of the final netlist with the RTL, the ECO stages with their
+route gate and the equivalence of the ECO's netlist with the patched RTL,
+and the grade's synthesis and full flow to GDS with its route gate and the
+equivalence of its netlist with the patched RTL. Left out of CI, for their
+time: the whole sign-offs (about 25, 18 and 22 minutes) and the hand-off
+views, which `make signoff` runs. CI took 20 min 13 s on eight threads (commit `031eeda`, beside the record run, at a lower priority).
+`build/` may be a link to a scratch folder.
 
 The implementation plan, the interface specification, the integration
 notes and the design review are in `doc/`.
+
+## Release 1.3
+
+Release 1.3 is the commit that adds the grade's records and documents on top
+of `031eeda`, whose code R35 signed off; its release run is R36
+(`runs/r11_grade1600.rst`).
 
 ## Release 1.2
 
