@@ -332,3 +332,12 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 73,182 cells, 10,913 um2 cells, 161.22 mW
      - r11_grade1600.rst
+   * - R36
+     - release 1.3: clean ``make signoff`` at the release bars for all three configurations beside the locked files, every layout's views built and tried, commit ``b790fe1``
+     - 22.8 (grade, extracted)
+     - 0
+     - 5.6 (grade)
+     - 0
+     - 0
+     - 73,182 cells, 10,913 um2 cells, 161.22 mW
+     - r11_grade1600.rst

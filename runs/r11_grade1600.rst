@@ -352,3 +352,28 @@ against 312 ps; final utilisation 68.83% against 69.9%; the loop groups
 +36.5 and +87.2 ps at SS in the flow's report (+287.2 and +304.4 ps at
 FF, hold +13.9 and +14.0 ps), with 0 of their 648 endpoints behind a hold
 buffer.
+
+R36: release 1.3
+----------------
+
+A fresh clone of the release commit ``b790fe1`` beside the locked files,
+with an empty build folder: ``make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8``, rc 0 in 96 min 11 s. It rebuilt release 1.1, the ECO and the
+grade from their inputs, built and tried the hand-off views of the three
+layouts, and signed off each at the release bars:
+
+- Release 1.1: SIGNOFF PASS, 30 passed, lock 3 of 3, faults 13 of 13,
+  record 21 of 21.
+- ECO 1: SIGNOFF PASS, 31 passed, lock 2 of 2, faults 3 of 3, record 21 of
+  21.
+- Speed grade 1600: SIGNOFF PASS, 30 passed, faults 3 of 3 (the abstract's
+  equality with release 1.2's, and the abstract and SS model trials on
+  spoiled views), record 21 of 21.
+
+Every own check, route gate, abstract comparison and floorplan check
+passed on every layout, and the strap count failed on the shifted beam
+buffer as it must. The grade's views: 436 of 436 pins checked and 436 stubs
+routed with 0 violations in the abstract trial; both model trials within
+12 ps of flat timing, with the same figures as R34 (SS: AHB -11.18 ps on
+the hold of ahb_hwdata[26]; FF: -6.26 ps); each trial failed on its spoiled
+view. runs/signoff.csv came out of the clone byte for byte as committed.

@@ -38,7 +38,10 @@ reserve, and repeaters on 15 long input nets. No RTL or model change, no
 macro move. One `make signoff` signs off release 1.1, ECO 1 and the grade.
 The record run R35, `make signoff SIGNOFF_FLAGS=--record` on commit `031eeda`,
 gave SIGNOFF PASS for all three configurations with every own check
-passing on every layout; nothing stands in `signoff/pending`.
+passing on every layout, and the release run R36, a clean build of the
+release commit `b790fe1` beside the locked files, gave SIGNOFF PASS for all
+three at the release bars with every hand-off trial passing; nothing stands
+in `signoff/pending`.
 
 The figures of the grade are R35's, on commit `031eeda`; release 1.2's are
 R27's, on commit `c9e2bd1`. The run records are in `runs/` (Vavau-DOA runs),
@@ -46,7 +49,7 @@ the sign-off's figures in `runs/signoff.csv`.
 
 | target | specification or plan (grade 1600) | speed grade 1600 (R35) | release 1.2 (R27) | run or test |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed, goals 7 of 7 | SIGNOFF PASS (R28) | R35, R36 |
+| sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed, goals 7 of 7 (R35); at the release bars 30 passed, faults 3 of 3, record 21 of 21 (R36) | SIGNOFF PASS (R28) | R35, R36 |
 | clock | 625 ps at SS (678 ps for release 1.2) | setup +22.8 ps at SS, +149.8 ps at FF (functional); +4.72 ns in shift mode; TNS 0 | +30.5 ps at SS, +183.1 ps at FF; +4.74 ns shift | R35 |
 | hold | met at SS and FF in both modes | +5.6 ps at FF, +14.4 ps at SS (functional); +5.6 at FF ps (shift) | +9.9 ps at FF, +30.0 ps at SS | R35 |
 | port budgets | 300, 270 and 1,200 ps outside the block | met in the grade's constraints (sdc and slack checks) | met | R35 |
@@ -66,7 +69,7 @@ the sign-off's figures in `runs/signoff.csv`.
 | throughput | at most 544 cycles a detection | 523 cycles (workload at 624 ps) | 523 cycles | bench run workload |
 | latency | at most 1,100 cycles | 1,078 cycles | 1,078 cycles | bench run workload |
 | die area, aspect | frozen outline, 1.3 to 1.6 | 203.31 x 140.40 um, 1.448 | the same | R35 |
-| hand-off views | built, checked and tried as for release 1.2 | 436 of 436 pins reached; every port's model within 12 ps of flat timing, worst 11.18 ps (hold of ahb_hwdata[26] at SS); abstract equal to release 1.2's | within 12 ps (worst 10.13 ps) | R34 (the same layout), R36, `make grade-handoff` |
+| hand-off views | built, checked and tried as for release 1.2 | 436 of 436 pins reached; every port's model within 12 ps of flat timing, worst 11.18 ps (hold of ahb_hwdata[26] at SS); abstract equal to release 1.2's | within 12 ps (worst 10.13 ps) | R34, R36 (the same layout and figures), `make grade-handoff` |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | R35 |
 
 What changed in release 1.3 (`runs/r11_grade1600.rst`; plan, section Speed
@@ -174,9 +177,15 @@ notes and the design review are in `doc/`.
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds the grade's records and documents on top
-of `031eeda`, whose code R35 signed off; its release run is R36
-(`runs/r11_grade1600.rst`).
+Release 1.3 is commit `b790fe1`, tagged `v1.3`, signed off by run R36:
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit
+beside the locked files, with an empty build folder, which rebuilt release
+1.1, the ECO and the grade, built and tried every layout's hand-off views,
+and gave SIGNOFF PASS for all three configurations (release 1.1: 30
+passed, 13 of 13 faults; ECO 1: 31 passed, 3 of 3 faults; speed grade
+1600: 30 passed, 3 of 3 faults; the record matched for each, and the lock
+passed) in 96 min 11 s (`runs/r11_grade1600.rst`). Its code is that of
+`031eeda`, which R35 recorded and CI passed on.
 
 ## Release 1.2
 
