@@ -158,3 +158,17 @@ $(GRADE_SYNTH_NETLIST): $(GRADE_SOURCE_DIR)/patched
 	@SYNTH_EFFORT=high $(SYNTH_EXE) $(GRADE_SOURCE_DIR)/tools/synth.tcl $(GRADE_SYNTH_DIR) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(GRADE_SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-04[02]|PROOF-001" $(GRADE_SYNTH_DIR)/synth.log
+
+# ECO 2: the doubly patched copy synthesised by the same script against the
+# grade's constraints, which its source folder holds under the script's name
+# for them
+ECO2_SOURCE_DIR ?= build/eco2/src
+ECO2_SYNTH_DIR ?= build/eco2/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/vavau_doa.v
+
+$(ECO2_SYNTH_NETLIST): $(ECO2_SOURCE_DIR)/patched
+	@mkdir -p $(ECO2_SYNTH_DIR)
+	@echo "synthesis of the doubly patched vavau_doa at the grade's clock into $(ECO2_SYNTH_DIR)"
+	@SYNTH_EFFORT=high $(SYNTH_EXE) $(ECO2_SOURCE_DIR)/tools/synth.tcl $(ECO2_SYNTH_DIR) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-04[02]|PROOF-001" $(ECO2_SYNTH_DIR)/synth.log
