@@ -221,6 +221,39 @@ Since J2 > I2 for every pair, S = 0 and S = 1 give the results of release
 1.1. P2, I2 and J2 are reported whatever TARGETS says. MIN_SEPARATION is
 from release 1.2.
 
+On grade 1600 from release 1.4, THRESHOLD.SAT_GUARD (G) overrides both
+tests. With G set, a detection whose METRIC_SAT is set reports TARGETS = 1,
+whatever the threshold test and MIN_SEPARATION give. A saturated pair
+metric clips P2, so that E - P2 can be zero or negative and the threshold
+test passes for any T. With G clear, or with METRIC_SAT clear, TARGETS
+follows the two tests above, as in release 1.3. P2, I2, J2, BEAM_SAT and
+METRIC_SAT are reported as before, whatever G is. BEAM_SAT plays no part
+in the guard.
+
+.. list-table:: TARGETS
+   :header-rows: 1
+
+   * - G
+     - METRIC_SAT
+     - threshold test and J2 - I2 >= S
+     - TARGETS
+   * - any
+     - any
+     - either fails
+     - 1
+   * - 0
+     - any
+     - both pass
+     - 2
+   * - 1
+     - 0
+     - both pass
+     - 2
+   * - 1
+     - 1
+     - both pass
+     - 1
+
 The latency of a detection is counted in clk_core cycles from the cycle in
 which its last beat is transferred to the cycle in which its result beat is
 transferred. With m_axis_res_tready high it is at most 1,100 cycles. A
@@ -249,7 +282,8 @@ are ignored.
      - THRESHOLD
      - read-write
      - [15:0] T, unsigned Q8.8, reset 0; [21:16] MIN_SEPARATION (S),
-       unsigned, reset 0 (from release 1.2)
+       unsigned, reset 0 (from release 1.2); [22] SAT_GUARD (G), reset 1
+       (grade 1600 from release 1.4, see below)
    * - 0x0008
      - STATUS
      - read, needs the core
@@ -282,6 +316,14 @@ as zero.
 
 An access to any other address, a read of a write-only register and a write
 of a read-only one end with ERROR.
+
+The grades differ only in THRESHOLD[22]. On grade 1600 from release 1.4 it
+is SAT_GUARD, read-write and set by ahb_hresetn. On grade 1475 (release
+1.2) and on grade 1600 of release 1.3 it is unused, reads 0 and ignores
+writes. Software tells them apart by reading THRESHOLD after ahb_hresetn
+and before its first write of THRESHOLD: bit 22 reads 1 on grade 1600 from
+release 1.4 and 0 on the others. A write of THRESHOLD that leaves bit 22 at
+0 gives every grade the same results.
 
 Responses
 ~~~~~~~~~
@@ -329,8 +371,8 @@ Start-up
    CORE_RESET.CORE_IN_RESET reads 0.
 2. Write every manifold word (1,024 writes) and every pair word (4,032
    writes), each LOW half before its HIGH half.
-3. Write THRESHOLD (T and S in one write), then CTRL.RUN = 1, and start the
-   detection stream.
+3. Write THRESHOLD (T, S and, on grade 1600 from release 1.4, G in one
+   write), then CTRL.RUN = 1, and start the detection stream.
 
 To reload a table, clear CTRL.RUN, poll STATUS until IDLE is set, and write
 the table.
@@ -348,12 +390,16 @@ Where requests meet
        end with ERROR until the engine is idle. The tables are unchanged.
    * - THRESHOLD written with detections in flight
      - every result handed to the port more than 64 clk_core cycles after
-       the data phase of the write uses the new T and S. Every result handed
-       over before the write uses the old ones. A result in between may use
-       either pair, but never T of one write with S of another, since both
-       cross to the core in the same update (from release 1.2).
+       the data phase of the write uses the new T and S, and on grade 1600
+       from release 1.4 the new G. Every result handed over before the
+       write uses the old ones. A result in between may use either pair,
+       but never T of one write with S of another, since both cross to the
+       core in the same update (from release 1.2). G travels with them in
+       the same update and is sampled in the same cycle, so a result uses
+       the old (T, S, G) or the new one, never a mix (grade 1600 from
+       release 1.4).
    * - THRESHOLD written while the engine is idle
-     - the next detection uses the new T and S. Both reach the core copy
+     - the next detection uses the new T, S and G. They reach the core copy
        through the same update, whatever clock gates are closed.
    * - CTRL.RUN cleared in the middle of a detection
      - the detection being received is completed and processed. The input
@@ -389,20 +435,24 @@ Resets
      - s_axis_det_tready and m_axis_res_tvalid fall within two clk_core
        cycles. The staging buffer, the pipelines and the descriptor FIFO are
        emptied, every detection in flight is abandoned and produces no
-       result, STATUS is cleared, and the core copies of run, T and S are
-       cleared. The tables keep their contents. CORE_RESET.CORE_IN_RESET
+       result, STATUS is cleared, the core copies of run, T and S are
+       cleared, and the core copy of G is set. The tables and THRESHOLD
+       keep their contents. CORE_RESET.CORE_IN_RESET
        rises within three hclk cycles.
    * - rst_core_n high
      - the first beat offered after the synchronised release is accepted as
        the first beat of a detection, if RUN is set. The core copies of run,
-       T and S are reloaded from CTRL and THRESHOLD within 64 clk_core
+       T, S and G are reloaded from CTRL and THRESHOLD within 64 clk_core
        cycles of CORE_IN_RESET falling.
    * - ahb_hresetn low
-     - CTRL and THRESHOLD (T and S) are cleared, a transfer in progress is
-       abandoned, and ahb_hreadyout is high with ahb_hresp low. In the core,
-       run is cleared: the input stops at the next detection boundary and
-       the detections in flight finish with the T and S that they had. The
-       core copies of T and S change only with the next update.
+     - CTRL and THRESHOLD (T and S) are cleared and THRESHOLD.G is set, so
+       THRESHOLD reads 0x0040_0000 on grade 1600 from release 1.4. A
+       transfer in progress is abandoned, and ahb_hreadyout is high with
+       ahb_hresp low. In the core, run is cleared: the input stops at the
+       next detection boundary and the detections in flight finish with the
+       T, S and G that they had. The core copies of T, S and G change only
+       with the next update, which carries T = 0, S = 0 and G = 1 unless
+       THRESHOLD is written first.
    * - ahb_hresetn high
      - the first transfer is handled normally.
    * - a table write in the core when ahb_hresetn falls
