@@ -112,8 +112,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Take the links apart: every SI pin, the lock-up latch's input and the
-# scan_out buffers' inputs. Buffers left driving nothing go, and so do the
-# stitch's own nets once nothing uses them.
+# scan_out buffers' inputs. Buffers left driving nothing go, spares aside,
+# and so do the stitch's own nets once nothing uses them.
 set latch [$block findInst scan_lockup_0]
 if {$latch eq "NULL"} {
   error "Scan restitch: no lock-up latch scan_lockup_0"
@@ -139,7 +139,7 @@ while {$again} {
   set again 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] || [string match scan_out_buffer_* [$inst getName]]} {
+    if {![string match BUF* $master] || [string match scan_out_buffer_* [$inst getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set out [[$inst findITerm Y] getNet]

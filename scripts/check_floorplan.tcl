@@ -523,6 +523,192 @@ if {$stitched == 0} {
   verdict [expr {[tcl::mathfunc::max {*}$domain_changes] <= 1}] scan_lockup "lock-up latches per chain $domain_changes"
 }
 
+# Check the spare islands of a layout whose settings place them: every
+# island complete, the spare flops on the ungated clock of their region,
+# enough of them where the plan needs them, and every cell within reach
+proc clock_root_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set clock_pin [$driver findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [$driver findITerm A]
+    }
+    set net [$clock_pin getNet]
+  }
+  return ""
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_of {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+if {[dict exists $settings SPARE_CELLS] && $stage ne "floorplan"} {
+  set wanted [dict create]
+  foreach entry [dict get $settings SPARE_CELLS] {
+    if {$entry eq "\\"} {
+      continue
+    }
+    lassign [split $entry :] kind master count
+    dict set wanted $kind [list $master $count]
+  }
+  set reach [expr {[dict get $settings SPARE_REACH] * $dbu}]
+  set least_flops [dict create {*}[dict get $settings SPARE_REGION_FLOPS]]
+
+  # Gather the islands' cells by island and kind
+  set islands [dict create]
+  set kind_counts [dict create]
+  set flop_clocks [dict create hclk {} clk_core {} other {}]
+  set wrong_masters {}
+  foreach inst $cells {
+    if {![regexp {^spare_(\d+)_(.+?)(_(\d+))?$} [$inst getName] -> island kind]} {
+      continue
+    }
+    dict lappend islands $island $inst
+    dict incr kind_counts $kind
+    if {[dict exists $wanted $kind] && [[$inst getMaster] getName] ne [lindex [dict get $wanted $kind] 0]} {
+      lappend wrong_masters [$inst getName]
+    }
+    if {$kind eq "flop"} {
+      set root [clock_root_of [[$inst findITerm CLK] getNet]]
+      if {$root ni {hclk clk_core}} {
+        set root other
+      }
+      dict lappend flop_clocks $root [centre_of $inst]
+    }
+  }
+  set island_count [dict size $islands]
+  set incomplete {}
+  dict for {island insts} $islands {
+    set found [dict create]
+    foreach inst $insts {
+      regexp {^spare_\d+_(.+?)(_\d+)?$} [$inst getName] -> kind
+      dict incr found $kind
+    }
+    dict for {kind entry} $wanted {
+      if {![dict exists $found $kind] || [dict get $found $kind] != [lindex $entry 1]} {
+        lappend incomplete "island $island lacks $kind"
+      }
+    }
+    foreach kind {tiehi tielo} {
+      if {![dict exists $found $kind]} {
+        lappend incomplete "island $island lacks $kind"
+      }
+    }
+  }
+  set counts {}
+  foreach kind [lsort [dict keys $kind_counts]] {
+    lappend counts "$kind [dict get $kind_counts $kind]"
+  }
+  verdict [expr {$island_count > 0 && [llength $incomplete] == 0 && [llength $wrong_masters] == 0}] spare_islands \
+    "$island_count islands, [join $counts {, }] [join [lrange $incomplete 0 3] {; }] [lrange $wrong_masters 0 3]"
+
+  # Spare flops by clock: hclk ones in the box of the hclk registers, and
+  # clk_core ones within reach of the bridge's core half and the decision
+  set hclk_points {}
+  set core_half {}
+  set decision {}
+  foreach inst $cells {
+    if {[string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match u_config.u_ahb.* $name] || [string match u_config.u_hclk.* $name]} {
+      lappend hclk_points [centre_of $inst]
+    } elseif {[string match u_config.u_core.* $name]} {
+      lappend core_half [centre_of $inst]
+    } elseif {[string match u_decision.* $name]} {
+      lappend decision [centre_of $inst]
+    }
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap point $hclk_points {lindex $point 0}]]
+  set x1 [tcl::mathfunc::max {*}[lmap point $hclk_points {lindex $point 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap point $hclk_points {lindex $point 1}]]
+  set y1 [tcl::mathfunc::max {*}[lmap point $hclk_points {lindex $point 1}]]
+  set hclk_inside 0
+  foreach point [dict get $flop_clocks hclk] {
+    lassign $point x y
+    if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+      incr hclk_inside
+    }
+  }
+  set near_core_half 0
+  set near_decision 0
+  lassign [mean_of $core_half] cx cy
+  lassign [mean_of $decision] dx dy
+  foreach point [dict get $flop_clocks clk_core] {
+    lassign $point x y
+    if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+      incr near_core_half
+    }
+    if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+      incr near_decision
+    }
+  }
+  verdict [expr {[llength [dict get $flop_clocks other]] == 0 && $hclk_inside >= [dict get $least_flops hclk] \
+    && $near_core_half >= [dict get $least_flops bridge_core] && $near_decision >= [dict get $least_flops decision]}] spare_flops \
+    [format "%d on hclk (%d within reach of the hclk registers), %d on clk_core (%d within reach of the bridge's core half, %d of the decision), %d on another clock; least wanted by region: %s" \
+      [llength [dict get $flop_clocks hclk]] $hclk_inside [llength [dict get $flop_clocks clk_core]] $near_core_half \
+      $near_decision [llength [dict get $flop_clocks other]] $least_flops]
+
+  # Reach: the Manhattan distance from each cell to the nearest island's
+  # centre
+  set centres {}
+  dict for {island insts} $islands {
+    lappend centres [mean_of [lmap inst $insts {centre_of $inst}]]
+  }
+  set worst 0
+  set worst_name ""
+  set outside 0
+  foreach inst $cells {
+    lassign [centre_of $inst] x y
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $reach} {
+      incr outside
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+  }
+  verdict [expr {$island_count > 0 && $outside == 0}] spare_reach \
+    [format "%d cells, the farthest %.2f um from an island (%s), %d beyond %.1f um" [llength $cells] [um $worst] \
+      $worst_name $outside [um $reach]]
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"
   exit 1
