@@ -65,7 +65,9 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(FLOW_CONFIG) $(if $(FOOTPRINT_DEF),$(FOOTPRINT_DEF) flow/pins_copy.tcl) flow/floorplan.tcl flow/plan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/supply_connect.tcl
-PLACE_SCRIPTS = $(wildcard flow/scan_stitch.tcl)
+# A configuration may add its own scripts after global placement
+SPARE_PLACE_SCRIPTS ?=
+PLACE_SCRIPTS = $(wildcard flow/scan_stitch.tcl) $(SPARE_PLACE_SCRIPTS)
 
 .PHONY: synth floorplan place timing cts grt route eco final gds flow picture check-floorplan check-floorplan-fails \
   check-floorplan-straps-fail clean
@@ -141,9 +143,15 @@ ECO_SETUP_FLOOR ?= 10
 ECO_HOLD_FLOOR ?= 8
 ECO_ROUNDS ?= 100
 
+# A configuration may also name a hold repair of the last misses, run after
+# the skew repair with its own floor and buffer
+HOLD_ECO ?=
+HOLD_ECO_FLOOR ?= 0
+HOLD_ECO_CELL ?= HB3xp67_ASAP7_75t_L
+
 eco: $(FLOW_BUILD)/5_eco.def
 
-$(FLOW_BUILD)/5_eco.def: $(FLOW_BUILD)/5_route.def flow/clock_skew_eco.tcl flow/clock_balance.tcl
+$(FLOW_BUILD)/5_eco.def: $(FLOW_BUILD)/5_route.def flow/clock_skew_eco.tcl flow/clock_balance.tcl $(HOLD_ECO)
 	rm -f $(RESULTS)/6_*
 	set -a; . $(FLOW_BUILD)/corner_libs.env; set +a; \
 	ECO_INPUT=$(RESULTS)/5_4_routed.odb ECO_OUTPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(FLOW_BUILD)/5_eco.spef \
@@ -151,8 +159,23 @@ $(FLOW_BUILD)/5_eco.def: $(FLOW_BUILD)/5_route.def flow/clock_skew_eco.tcl flow/
 	  FLOW_SDC=$(FLOW_SDC) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(ROUTER_EXE) -threads $(NUM_CORES) -exit flow/clock_skew_eco.tcl > $(FLOW_BUILD)/5_eco.log
 	grep -E '^Clock skew repair: [0-9]|setup at slow' $(FLOW_BUILD)/5_eco.log
+	$(if $(HOLD_ECO),$(call hold_eco))
 	$(call stage_def,5_route)
 	cp $(FLOW_BUILD)/5_route.def $@
+
+# Hold repair on the routed layout, with the flow's fill and routing settings
+define hold_eco
+	$(ORFS) $(KEEP_SYNTH) print-FILL_CELLS print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER \
+	  print-ROUTE_ADJUST_M2 print-ROUTE_ADJUST_M3 print-ROUTE_ADJUST_M4_M5 print-ROUTE_ADJUST_M6_M7 \
+	  | sed -n "s/^\([A-Z0-9_]*\): \(.*\)/\1='\2'/p" > $(FLOW_BUILD)/hold_eco.env
+	set -a; . $(FLOW_BUILD)/corner_libs.env; . $(FLOW_BUILD)/hold_eco.env; set +a; \
+	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(FLOW_BUILD)/5_hold_eco.spef \
+	  ECO_DRC_REPORT=$(REPORTS)/5_hold_eco_drc.rpt HOLD_ECO_FLOOR=$(HOLD_ECO_FLOOR) HOLD_ECO_CELL=$(HOLD_ECO_CELL) \
+	  FLOW_SDC=$(FLOW_SDC) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER_EXE) -threads $(NUM_CORES) -exit $(HOLD_ECO) > $(FLOW_BUILD)/5_hold_eco.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/5_hold_eco.log; exit 1)
+	grep -E '^Hold repair:|violations' $(FLOW_BUILD)/5_hold_eco.log | tail -12
+endef
 
 # Final report, drop analysis and GDS merge, with copies where sign-off reads them
 final: $(FLOW_BUILD)/final.gds
@@ -232,14 +255,24 @@ include eco/eco.mk
 # Speed grade 1600, from the patched copy in release 1.2's footprint
 include grade/grade.mk
 
-# Continuous integration: the function checks of release 1.1, of ECO 1 and
-# of speed grade 1600, the planted faults of the separation tests, the flow
-# at full size to GDS, the early constraint check on the placed DEF, the
-# layout gates, the ECO stages with their route gate and equivalence, and
-# the grade's flow to GDS with its route gate and equivalence
+# Spare base of speed grade 1600
+include spares/spares.mk
+
+# ECO 2: the patched copy, and its stages on the spare base
+include eco/eco2/eco2.mk
+include eco/eco2/stages.mk
+
+# Continuous integration: the function checks of release 1.1, of ECO 1, of
+# speed grade 1600 and of ECO 2, the planted faults of the separation and
+# guard tests, the flow at full size to GDS, the early constraint check on
+# the placed DEF, the layout gates, ECO 1's stages with their route gate and
+# equivalence, the spare base's flow to GDS and ECO 2's stages on it, each
+# with its route gate and equivalence
 SIGNOFF_CONFIG := signoff/vavau_doa.toml
 ECO_SIGNOFF_CONFIG := signoff/vavau_doa_eco1.toml
 GRADE_SIGNOFF_CONFIG := signoff/vavau_doa_1600.toml
+SPARES_SIGNOFF_CONFIG := signoff/vavau_doa_1600_spares.toml
+ECO2_SIGNOFF_CONFIG := signoff/vavau_doa_1600_eco2.toml
 CI_BUILD := build/ci
 
 .PHONY: ci signoff bumps
@@ -258,21 +291,30 @@ ci:
 	$(MAKE) --no-print-directory equivalence equivalence-fails
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco-check-route eco-equivalence
-	$(MAKE) --no-print-directory grade
-	$(MAKE) --no-print-directory grade-check-route grade-equivalence
+	$(MAKE) --no-print-directory eco2-source
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/eco2_function
+	$(MAKE) --no-print-directory eco2-bench-faults
+	$(MAKE) --no-print-directory spares
+	$(MAKE) --no-print-directory spares-check-floorplan spares-check-floorplan-island-fail
+	$(MAKE) --no-print-directory spares-check-route spares-equivalence
+	$(MAKE) --no-print-directory eco2
+	$(MAKE) --no-print-directory eco2-check-route eco2-equivalence
 
-# Whole sign-off of release 1.1, then of ECO 1, then of speed grade 1600,
-# from the netlist to GDS, each followed by its own target checks; all run
-# to the end so that every miss is reported. SIGNOFF_FLAGS passes --record
-# or --release; a release run also builds the hand-off views of every
-# layout and their trials first, since its faults spoil and try them.
+# Whole sign-off of release 1.1, ECO 1, speed grade 1600, its spare base
+# and ECO 2, from the netlist to GDS, each followed by its own target
+# checks; all run to the end so that every miss is reported. SIGNOFF_FLAGS
+# passes --record or --release; a release run also builds the hand-off
+# views of every layout and their trials first, since its faults spoil and
+# try them.
 SIGNOFF_FLAGS ?=
 RELEASE_RUN = $(filter --release,$(SIGNOFF_FLAGS))
-SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds $(ECO_WORK)/final.gds $(GRADE_WORK)/final.gds $(HANDOFF)/vavau_doa.lef \
+SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds $(ECO_WORK)/final.gds $(GRADE_WORK)/final.gds $(SPARES_WORK)/final.gds \
+  $(ECO2_WORK)/final.gds $(HANDOFF)/vavau_doa.lef \
   $(if $(RELEASE_RUN),$(HANDOFF_VIEWS) $(HANDOFF_TRIAL)/top.v $(HANDOFF_TRIAL)/flat_ss.tsv)
 
 signoff: $(SIGNOFF_NEEDS)
-	$(MAKE) --no-print-directory $(if $(RELEASE_RUN),eco-handoff grade-handoff,eco-lefs grade-lefs)
+	$(MAKE) --no-print-directory $(if $(RELEASE_RUN),eco-handoff grade-handoff spares-handoff eco2-handoff,eco-lefs grade-lefs \
+	  spares-lefs eco2-lefs)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-route check-floorplan || status=1; \
@@ -281,4 +323,9 @@ signoff: $(SIGNOFF_NEEDS)
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks grade-check-route grade-check-lef grade-check-floorplan \
 	  grade-check-floorplan-straps-fail || status=1; \
+	signoff run $(SPARES_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spares-checks spares-check-route spares-check-lef spares-check-floorplan \
+	  spares-check-floorplan-island-fail spares-check-floorplan-straps-fail || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco2-checks eco2-check-route eco2-check-lef eco2-check-floorplan || status=1; \
 	exit $$status

@@ -293,3 +293,60 @@ Runs R29 to R36 are in the run records (Vavau-DOA runs, R29 to R36).
      - the grade's bench and gatesim checks at 624 ps, every run among
        them, the reset and threshold runs too (R35, R36); CI runs the
        grade's bench
+
+ECO 2: saturation guard, metal-only on speed grade 1600
+--------------------------------------------------------
+
+Findings on the plan's section ECO 2, each with the case that shows it,
+the fix that the plan took, and the run or test that covers it. The runs
+are in the run records (Vavau-DOA runs, R37 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - Release 1.3's grade holds no spares. Placing them in the grade's own
+       flow changes its placement, tree, chains and routing, so release
+       1.3's database could no longer be rebuilt, and ECO 2's goals, taken
+       from release 1.3's thin margins (+22.8 ps setup, +5.6 ps hold, SLVT
+       22.2%), could be missed by the new base before any change.
+     - high
+     - The spare base is a configuration of its own
+       (flow/config_1600_spares.mk, build/spares, vavau_doa_1600-spares)
+       with release 1.3's function. The grade's scripts and figures stay.
+       The spare base is closed with every limit, goal and own target of
+       the grade, and ECO 2's goals are taken from its figures.
+     - the grade rebuilt beside the spare base with its runs/signoff.csv
+       rows unchanged; the spare base's sign-off and own checks; ECO 2's
+       setup goal stated against the spare base's record
+   * - DR-24
+     - The grade's crossing entries name the held and core registers of T
+       and S. In a metal-only ECO the new G bits are spare flops under the
+       spares' names, so the hclk-to-clk_core path from the held G spare to
+       the core-copy spare matches no entry and the crossings check fails.
+       A rename would count as a cell removed and added.
+     - medium
+     - ECO 2's configuration lists that crossing by the chosen spare
+       instances, as qualified with T's reason. No instance is renamed,
+       and equivalence matches the spares by function.
+     - ECO 2's crossings and equivalence checks
+   * - DR-25
+     - An incremental route also moves neighbouring wires and clock
+       trunks. The grade's least hold is +5.6 ps at FF, and a metal-only
+       ECO can pad hold only on new paths with spare hold buffers, so a
+       moved neighbour could leave a negative hold slack with no repair.
+     - medium
+     - ECO 2 routes only its changed nets, with every other net, clock
+       nets included, held as special wiring in a scratch session and the
+       new wiring spliced back. The setup allowance for moved neighbours is
+       dropped (goal: within 5 ps of the spare base's WNS), and hold is
+       held to the limit in both modes at SS and FF.
+     - ECO 2's frozen check (base layers, placement, clock tree, pins,
+       outline, M8 and M9) and its nets_rerouted figure against the changed
+       nets; its hold slack at SS and FF in both modes
