@@ -172,3 +172,36 @@ $(ECO2_SYNTH_NETLIST): $(ECO2_SOURCE_DIR)/patched
 	@SYNTH_EFFORT=high $(SYNTH_EXE) $(ECO2_SOURCE_DIR)/tools/synth.tcl $(ECO2_SYNTH_DIR) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-04[02]|PROOF-001" $(ECO2_SYNTH_DIR)/synth.log
+
+# Prove a layout's last netlist against a synthesised reference netlist,
+# both without scan_out, with scan shift held off. Registers pair by name
+# or by behaviour; the reference is proved against the RTL on its own.
+# Given "different", the call passes only where the checker does not pass
+# (exit 1, a difference, or 2, no answer): on ECO 2's spoiled netlist it
+# ends with no answer, finding no relation between the registers, so the
+# spoiled copy shows the check failing but not a proved difference.
+define CHECK_NETLIST_EQUIVALENCE
+	@mkdir -p $(1)/inputs
+	@echo "equivalence of $(3) against the reference $(2) in $(1), scan_out left out"
+	tclsh scripts/strip_scan_ports.tcl $(2) $(1)/inputs/golden.v vavau_doa scan_out
+	tclsh scripts/strip_scan_ports.tcl $(3) $(1)/inputs/netlist.v vavau_doa scan_out
+	$(SYNTH_EXE) ref --top vavau_doa $(addprefix --lib ,$(LAYOUT_LIBS)) --remove-port scan_out \
+	  --findings $(1)/inputs/ref.found -o $(1)/inputs/ref.v $(SYNTH_RTL)
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/golden.v', 'inputs/ref.v.boxes']" \
+	  "  - ['inputs/netlist.v', 'inputs/ref.v.boxes']" \
+	  "verilog_design1_top: 'vavau_doa'" \
+	  "verilog_design2_top: 'vavau_doa'" \
+	  "liberty_files: [$(LAYOUT_LIB_LIST)]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "clock: ['clk_core', 'hclk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "budget_wall_s: 1800" \
+	  "threads: 4" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml$(if $(4),; status=$$?; test $$status -eq 1 -o $$status -eq 2)
+endef
