@@ -258,9 +258,11 @@ include grade/grade.mk
 # Spare base of speed grade 1600
 include spares/spares.mk
 
-# ECO 2: the patched copy, and its stages on the spare base
+# ECO 2: the patched copy, its stages on the spare base, and the planted
+# faults of the guard tests
 include eco/eco2/eco2.mk
 include eco/eco2/stages.mk
+include eco/eco2/bench.mk
 
 # Continuous integration: the function checks of release 1.1, of ECO 1, of
 # speed grade 1600 and of ECO 2, the planted faults of the separation and
@@ -298,7 +300,7 @@ ci:
 	$(MAKE) --no-print-directory spares-check-floorplan spares-check-floorplan-island-fail
 	$(MAKE) --no-print-directory spares-check-route spares-equivalence
 	$(MAKE) --no-print-directory eco2
-	$(MAKE) --no-print-directory eco2-check-route eco2-equivalence
+	$(MAKE) --no-print-directory eco2-check-route eco2-equivalence eco2-equivalence-fails
 
 # Whole sign-off of release 1.1, ECO 1, speed grade 1600, its spare base
 # and ECO 2, from the netlist to GDS, each followed by its own target

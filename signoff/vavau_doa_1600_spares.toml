@@ -120,7 +120,7 @@ needs = ["build/eco/handoff/vavau_doa.lef", "build/spares/handoff/vavau_doa.lef"
 [[fault]]
 name = "spares_island_removed"
 build = "python3 scripts/faults/remove_island.py build/spares/flow/final.def build/spares/flow/final.def"
-command = "make spares-check-floorplan"
+command = "make spares-check-final"
 says = "FAIL spare_reach"
 needs = ["build/spares/flow/final.def"]
 

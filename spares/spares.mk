@@ -27,7 +27,7 @@ SPARES_MAKE = $(MAKE) --no-print-directory $(SPARES_VARS)
 .PHONY: spares spares-floorplan spares-place spares-cts spares-grt spares-route spares-eco spares-picture \
   spares-checks spares-check-route spares-check-floorplan spares-check-floorplan-fails \
   spares-check-floorplan-straps-fail spares-equivalence spares-lefs spares-check-lef spares-handoff \
-  spares-handoff-trial-abstract spares-handoff-trial-ss spares-paths spares-check-floorplan-island-fail
+  spares-handoff-trial-abstract spares-handoff-trial-ss spares-paths spares-check-floorplan-island-fail spares-check-final
 
 # Stages, each kept as a database as for the grade
 spares-floorplan spares-place spares-cts spares-grt spares-route spares-eco: spares-%: $(GRADE_SYNTH_NETLIST) $(GRADE_FOOTPRINT)
@@ -102,6 +102,12 @@ spares-handoff-trial-abstract spares-handoff-trial-ss: spares-handoff-trial-%:
 # abstract must equal ECO 1's line for line
 spares-check-lef: | $(ECO_HANDOFF)/vavau_doa.lef $(SPARES_HANDOFF)/vavau_doa.lef
 	$(MAKE) --no-print-directory grade-check-lef GRADE_HANDOFF=$(SPARES_HANDOFF)
+
+# The floorplan check on the final layout alone, naming no flow rule, for
+# the sign-off's planted fault
+spares-check-final:
+	CHECK_DEF=$(SPARES_WORK)/final.def CHECK_STAGE=final LAYOUT_LEFS='$(LAYOUT_LEFS)' FLOW_CONFIG=$(SPARES_CONFIG) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Show that the spare checks fail on a final layout with one island removed
 spares-check-floorplan-island-fail: | $(SPARES_WORK)/final.gds

@@ -75,7 +75,13 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=status_poll",
-      "+test=paced"
+      "+test=paced",
+      "+test=sat_guard_reset",
+      "+test=sat_guard_results",
+      "+test=sat_guard_window",
+      "+test=sat_guard_mix",
+      "+test=sat_guard_core_reset",
+      "+test=sat_guard_ahb_reset"
     ]
   },
   "spec": "doc/vavau_doa.rst",

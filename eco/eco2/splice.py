@@ -6,7 +6,7 @@
 # changed nets unrouted. The scratch DEF routed those alone while every other
 # net was held as special wiring. Each changed net's entry of the connected
 # DEF is replaced by its routed entry; the rest of the file is kept byte for
-# byte.
+# byte, but for the order of the pins (below).
 import re
 import sys
 
@@ -54,5 +54,18 @@ for name in changed:
 # Replace from the end, so that earlier positions stay valid
 for start, stop, entry in sorted(replacements, reverse=True):
     connected = connected[:start] + entry + connected[stop:]
+
+# The DEF lists the supply pins first, while the spare base's database has
+# them after the signal pins. The database read from this DEF takes the
+# pins in the file's order, and the abstract lists them in the database's,
+# so the supply pins move to the end of PINS to keep the abstract as it was.
+start = connected.index("\nPINS ")
+end = connected.index("\nEND PINS", start)
+first = connected.index("\n", start + 1) + 1
+pins = re.split(r"(?m)^(?=\s*- )", connected[first:end + 1])
+pins = [pin for pin in pins if pin.strip()]
+supply = [pin for pin in pins if "+ USE POWER" in pin or "+ USE GROUND" in pin]
+signal = [pin for pin in pins if pin not in supply]
+connected = connected[:first] + "".join(signal + supply) + connected[end + 1:]
 open(output_path, "w").write(connected)
 print(f"splice: {len(replacements)} changed nets routed into {output_path}, every other net as it was")

@@ -125,10 +125,36 @@ eco2-check-floorplan: | $(ECO2_WORK)/final.gds
 	CHECK_DEF=$(ECO2_WORK)/final.def CHECK_STAGE=final LAYOUT_LEFS='$(LAYOUT_LEFS)' FLOW_CONFIG=$(SPARES_CONFIG) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Equivalence of the ECO's last netlist with the doubly patched RTL
-eco2-equivalence: | $(ECO2_WORK)/final.gds
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_BUILD=$(ECO2_BUILD)/equivalence \
-	  EQUIVALENCE_NETLIST=$(ECO2_WORK)/final.v SYNTH_RTL='$(ECO2_RTL)' SYNTH_STAGES=$(ECO2_SYNTH_DIR)/stages
+# Equivalence of the ECO's last netlist with the doubly patched RTL, in two
+# proofs: the synthesised netlist against the RTL, then the layout's netlist
+# against the synthesised one with its four new registers under the names
+# of the spares that carry them. The spares' names share nothing with the
+# RTL's, and a proof straight from the RTL found no relation between the
+# registers (run R45).
+.PHONY: eco2-equivalence eco2-equivalence-fails
+eco2-equivalence: eco/eco2/reference.py | $(ECO2_WORK)/final.gds
+	$(MAKE) --no-print-directory eco2-reference-equivalence SYNTH_RTL='$(ECO2_RTL)' SYNTH_STAGES=$(ECO2_SYNTH_DIR)/stages
+	python3 eco/eco2/reference.py $(ECO2_SYNTH_NETLIST) $(ECO2_STAGES)/1_connect.spares $(ECO2_BUILD)/reference.v
+	$(MAKE) --no-print-directory eco2-layout-equivalence SYNTH_RTL='$(ECO2_RTL)'
+
+.PHONY: eco2-reference-equivalence eco2-layout-equivalence
+eco2-reference-equivalence:
+	$(call CHECK_EQUIVALENCE,$(ECO2_BUILD)/equivalence_reference,$(ECO2_SYNTH_NETLIST))
+
+eco2-layout-equivalence:
+	$(call CHECK_NETLIST_EQUIVALENCE,$(ECO2_BUILD)/equivalence,$(ECO2_BUILD)/reference.v,$(ECO2_WORK)/final.v)
+
+# Show that the second proof fails on a copy whose one-target gate takes
+# one of its three A inputs from the unguarded term
+eco2-equivalence-fails: | $(ECO2_WORK)/final.gds
+	python3 eco/eco2/reference.py $(ECO2_SYNTH_NETLIST) $(ECO2_STAGES)/1_connect.spares $(ECO2_BUILD)/reference.v
+	python3 scripts/faults/unguard.py $(ECO2_WORK)/final.v $(ECO2_STAGES)/1_connect.spares $(ECO2_BUILD)/spoiled.v
+	$(MAKE) --no-print-directory eco2-spoiled-equivalence SYNTH_RTL='$(ECO2_RTL)'
+	@echo "eco2-equivalence-fails: the check did not pass on the unguarded input"
+
+.PHONY: eco2-spoiled-equivalence
+eco2-spoiled-equivalence:
+	$(call CHECK_NETLIST_EQUIVALENCE,$(ECO2_BUILD)/equivalence_spoiled,$(ECO2_BUILD)/reference.v,$(ECO2_BUILD)/spoiled.v,different)
 
 # Hand-off views, built and tried by release 1.1's rules
 ECO2_HANDOFF := $(ECO2_BUILD)/handoff
