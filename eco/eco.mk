@@ -190,14 +190,22 @@ eco-check-lef-fails: | $(HANDOFF)/vavau_doa.lef $(ECO_HANDOFF)/vavau_doa.lef
 # THRESHOLD in place of the copy sampled with each detection (live), and
 # the pair's distance taken as i - j in place of j - i (swapped). The test
 # of a write across a decision, run alone (separation_window, which the
-# bench runs only on request), and the whole threshold run must pass on the
-# patched RTL as it stands; each fault must fail, once started, the runs
-# listed for it. The window test does not see strict, whose only change is
-# at a distance equal to S: its detection lies one beam apart under S of 1
-# and 2, where > and >= agree on the result.
-ECO_BENCH_RUNS := separation_window threshold
-ECO_BENCH_CATCHES := strict:threshold live:separation_window,threshold swapped:separation_window,threshold \
-  release_1_1:separation_window,threshold
+# bench runs only on request), the whole threshold run and the runs below
+# must pass on the patched RTL as it stands; each fault must fail, once
+# started, the runs listed for it. The window test does not see strict,
+# whose only change is at a distance equal to S: its detection lies one
+# beam apart under S of 1 and 2, where > and >= agree on the result.
+# Three more runs start only on request: the same window written the other
+# way (separation_window_reverse), THRESHOLD with S around each reset alone
+# and in the first cycles after it (separation_resets), and every value of
+# S on the detections that pass the threshold test (separation_sweep). None
+# of them writes S between a detection's sample and its compare in the
+# direction that live shows, so live passes them.
+ECO_BENCH_RUNS := separation_window threshold separation_window_reverse separation_resets separation_sweep
+ECO_BENCH_CATCHES := strict:threshold,separation_window_reverse,separation_resets,separation_sweep \
+  live:separation_window,threshold \
+  swapped:separation_window,threshold,separation_window_reverse,separation_resets,separation_sweep \
+  release_1_1:separation_window,threshold,separation_window_reverse,separation_resets,separation_sweep
 ECO_BENCH_FILES = tb/models/asap7_clock_gate.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv \
   $(ECO_SRC)/tb/vavau_doa_tb_pkg.sv $(ECO_SRC)/tb/vavau_doa_protocol.sv $(ECO_SRC)/tb/vavau_doa_tb.sv
 ECO_BENCH_PERIOD ?= 0.678

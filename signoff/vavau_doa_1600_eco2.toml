@@ -39,6 +39,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement and again by leaf clock group once the clock tree stands; the spare flops of the spare base are on them, and ECO 2 leaves every link as it is"
 
+# The guard's tests, a second set of runs of the same bench: the bench
+# takes twelve runs at most, and its twelve are release 1.3's, which the
+# doubly patched bench keeps. These runs count for coverage and mutants;
+# make eco2-bench-faults runs them in CI on the RTL and on planted faults.
+[[extra_bench]]
+top = "vavau_doa_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/eco2/src/tb/vavau_doa_tb_pkg.sv", "build/eco2/src/tb/vavau_doa_protocol.sv", "build/eco2/src/tb/vavau_doa_tb.sv"]
+plusargs = ["+test=sat_guard_reset", "+test=sat_guard_results", "+test=sat_guard_window", "+test=sat_guard_mix", "+test=sat_guard_core_reset", "+test=sat_guard_ahb_reset"]
+
 # Power over the saturated part of the workload run
 [power]
 workload = "test=workload"

@@ -75,13 +75,7 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=status_poll",
-      "+test=paced",
-      "+test=sat_guard_reset",
-      "+test=sat_guard_results",
-      "+test=sat_guard_window",
-      "+test=sat_guard_mix",
-      "+test=sat_guard_core_reset",
-      "+test=sat_guard_ahb_reset"
+      "+test=paced"
     ]
   },
   "spec": "doc/vavau_doa.rst",
