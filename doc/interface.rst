@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - north
-     - engine clock, 678 ps
+     - engine clock, 678 ps (grade 1475) or 625 ps (grade 1600)
    * - hclk
      - in
      - 1
@@ -283,7 +283,7 @@ are ignored.
      - read-write
      - [15:0] T, unsigned Q8.8, reset 0; [21:16] MIN_SEPARATION (S),
        unsigned, reset 0 (from release 1.2); [22] SAT_GUARD (G), reset 1
-       (grade 1600 from release 1.4, see below)
+       (grade 1600 from release 1.4, see below); [31:23] unused
    * - 0x0008
      - STATUS
      - read, needs the core
@@ -408,8 +408,9 @@ Where requests meet
    * - CTRL.RUN set again
      - the input accepts the next detection, within 64 clk_core cycles after
        the write.
-   * - CTRL written while an earlier update is still crossing
-     - the write completes at once. The last value written reaches the core
+   * - CTRL or THRESHOLD written while an earlier update is still
+       crossing, the reload after a core reset included
+     - the write completes at once. The last values written reach the core
        with the next update.
    * - AHB access during a core reset
      - CTRL, THRESHOLD and CORE_RESET read and write normally. STATUS and the

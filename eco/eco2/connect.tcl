@@ -110,6 +110,10 @@ foreach pin {A2 A3} {
 # The change: name, spare kind, clock, connections and the instances that
 # it lies among. A connection names an existing net, a new net or the
 # island's tie-high. Flops keep their clock, scan enable and chain links.
+# An OR is an AO22 with both inputs of each term on one net, so that no
+# tie cell gains a connection: the spare base's netlist lists its open
+# tie-high cells without pins, which the frozen comparison counts as cells
+# added once they are wired (run R46).
 set change {
   guard_ahb_data_n    inv   {} {A hwdata_22 Y new:threshold_now_22_n_data}  {}
   guard_ahb_next_n    ao22  {} {A1 write_threshold A2 new:threshold_now_22_n_data B1 write_threshold_n
@@ -121,7 +125,7 @@ set change {
   guard_held          flop  hclk {D new:guard_held_next QN new:guard_held_n}  {u_config.u_hclk.update_threshold_held[21]$_DFFE_PP_}
   guard_read_select   nand2 {} {A read_threshold B register_read Y new:guard_read_select_n}  {}
   guard_read_term     nor2  {} {A new:guard_read_select_n B new:threshold_now_22_n Y new:guard_read_term}  {}
-  guard_read_data     ao22  {} {A1 new:guard_read_term A2 tiehi B1 hrdata_22_next B2 tiehi
+  guard_read_data     ao22  {} {A1 new:guard_read_term A2 new:guard_read_term B1 hrdata_22_next B2 hrdata_22_next
                                  Y new:hrdata_22_next_guarded}  {u_config.u_ahb.ahb_hrdata[22]$_DFFE_PP_}
   guard_core_set      nand2 {} {A core_reset_n B new:guard_held_n Y new:guard_core_set}  {}
   guard_core_value    inv   {} {A new:guard_core_n Y new:guard_core_value}  {}
@@ -133,7 +137,7 @@ set change {
                                  Y new:guard_sample_next}  {}
   guard_sample        flop  clk_core {D new:guard_sample_next QN new:guard_sample_n}  {u_decision.metric_sat$_DFFE_PP_}
   guard_active        nor2  {} {A new:guard_sample_n B metric_sat_n Y new:guard_active}  {}
-  guard_one_target    ao22  {} {A1 one_target_by_sign A2 tiehi B1 new:guard_active B2 tiehi
+  guard_one_target    ao22  {} {A1 one_target_by_sign A2 one_target_by_sign B1 new:guard_active B2 new:guard_active
                                  Y new:one_target_guarded}  {_111478_}
 }
 
