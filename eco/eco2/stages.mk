@@ -132,7 +132,7 @@ eco2-check-floorplan: | $(ECO2_WORK)/final.gds
 # RTL's, and a proof straight from the RTL found no relation between the
 # registers (run R45).
 .PHONY: eco2-equivalence eco2-equivalence-fails
-eco2-equivalence: eco/eco2/reference.py | $(ECO2_WORK)/final.gds
+eco2-equivalence: eco/eco2/reference.py $(ECO2_SYNTH_NETLIST) | $(ECO2_WORK)/final.gds
 	$(MAKE) --no-print-directory eco2-reference-equivalence SYNTH_RTL='$(ECO2_RTL)' SYNTH_STAGES=$(ECO2_SYNTH_DIR)/stages
 	python3 eco/eco2/reference.py $(ECO2_SYNTH_NETLIST) $(ECO2_STAGES)/1_connect.spares $(ECO2_BUILD)/reference.v
 	$(MAKE) --no-print-directory eco2-layout-equivalence SYNTH_RTL='$(ECO2_RTL)'
@@ -146,7 +146,7 @@ eco2-layout-equivalence:
 
 # Show that the second proof fails on a copy whose one-target gate takes
 # one of its three A inputs from the unguarded term
-eco2-equivalence-fails: | $(ECO2_WORK)/final.gds
+eco2-equivalence-fails: $(ECO2_SYNTH_NETLIST) | $(ECO2_WORK)/final.gds
 	python3 eco/eco2/reference.py $(ECO2_SYNTH_NETLIST) $(ECO2_STAGES)/1_connect.spares $(ECO2_BUILD)/reference.v
 	python3 scripts/faults/unguard.py $(ECO2_WORK)/final.v $(ECO2_STAGES)/1_connect.spares $(ECO2_BUILD)/spoiled.v
 	$(MAKE) --no-print-directory eco2-spoiled-equivalence SYNTH_RTL='$(ECO2_RTL)'
