@@ -13,7 +13,9 @@ Release 1.2 is ECO 1 on release 1.1's routed database: THRESHOLD gains a
 minimum pair separation, and the block's ports, outline, pins, supply grid
 and constraints are those of release 1.1 (section Release 1.2). Release 1.3
 adds speed grade 1600, the same block with clk_core at 625 ps in the same
-footprint; what differs between the grades is in section Speed grade 1600. Every figure
+footprint; what differs between the grades is in section Speed grade 1600,
+and what release 1.4 changes for grade 1600 in section Grade 1600 from
+release 1.4. Every figure
 in these notes comes from the release run R23 (Vavau-DOA runs, R19 to R23:
 hold-repair recovery and release 1.1), a clean build of release 1.1's
 commit, unless it names another run. Release 1.1 has the RTL, outline,
@@ -600,6 +602,62 @@ Supply, is 2.67% (18.7 mV) on VDD and 1.98% on VSS (run R35), under the 3%
 limit; the SoC's own drop analysis must take the grade's current where
 the grade is placed. The hand-off trials' figures of the grade are in the
 run records (R35, R36).
+
+Grade 1600 from release 1.4
+---------------------------
+
+Release 1.4 is grade 1600 with ECO 2, the saturation guard, made in metal
+on new base layers that carry spare cells (the spare base). It drops into
+the same hole as release 1.2 and release 1.3's grade. ``make eco2-handoff``
+builds its views into ``build/eco2/handoff/`` by the same rules, from the
+grade's constraints, and tries them as above.
+
+For software, THRESHOLD bit 22 becomes SAT_GUARD (G), read-write and set by
+ahb_hresetn (interface specification, sections Registers and Resets). With
+G set, a detection whose METRIC_SAT is set reports one target. Everything
+else at the ports and registers is release 1.3's. Note that:
+
+* software written for release 1.2 or 1.3 writes THRESHOLD with bit 22 at
+  0, which clears G and gives release 1.3's results; to keep the guard,
+  write bit 22 as 1 with T and S;
+* THRESHOLD reads 0x0040_0000 after ahb_hresetn on grade 1600 from release
+  1.4 and 0 on the others, so a driver can tell the grades apart before its
+  first write of THRESHOLD;
+* G changes with T and S in one update, so a result uses the old (T, S, G)
+  or the new one, never a mix.
+
+What stays from release 1.3's grade: the abstract (equal line for line to
+release 1.2's, ``make eco2-check-lef``, a fault-registered check of ECO 2's
+sign-off), pins and pin order, the supply grid on M8 and M9 (held by ECO
+2's frozen table), the ports, the constraints (the same
+flow/vavau_doa_1600.sdc: the new crossing of G into clk_core is covered by
+the clock-to-clock bounds that cover T and S), and the shift mode. What
+differs: the GDS, netlist, SPEF and Liberty models, which are the ECO
+layout's, and the power and supply current below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3's grade (R35)
+     - grade 1600 from release 1.4 (R46)
+   * - power at TT on the workload
+     - 161.22 mW
+     - 162.23 mW
+   * - supply current at TT (0.7 V), from that power
+     - 230.3 mA
+     - 231.8 mA
+   * - static drop with the bumps of section Supply
+     - 2.67% (18.7 mV) on VDD
+     - 2.68% (18.7 mV) on VDD
+   * - least setup and hold slack at sign-off
+     - +22.8 ps at SS, +5.6 ps at FF
+     - +25.2 ps at SS, +5.1 ps at FF
+
+The spare base's 50 islands add 100 spare flops, which are clocked and sit
+on the chains (six of 1,380 and two of 1,379 flops, from 1,367 and 1,366),
+so a tester's shift patterns for release 1.3's grade do not fit release
+1.4; patterns must come from release 1.4's netlist.
 
 Not tried
 ---------

@@ -1276,3 +1276,341 @@ hold buffer on their paths (their floor is the grade's clock), SLVT at most
 and the final utilisation against the share that the area goal leaves
 (69.9% of the core). ``make signoff`` signs off release 1.1, ECO 1 and the
 grade, each followed by its own checks.
+
+ECO 2: saturation guard, metal-only on speed grade 1600 (release 1.4)
+---------------------------------------------------------------------
+
+A pair metric saturates at 2^32 - 1 only for an ill-conditioned pair (c
+large, the two beams nearly collinear) or an overdriven snapshot. P2 is then
+clipped, E - P2 is zero or negative, and the threshold test passes for any
+T, so two targets would be declared on a meaningless fit. Release 1.4 gives
+grade 1600 the field SAT_GUARD (G) in THRESHOLD bit 22, reset 1: with G set,
+a detection whose METRIC_SAT is set reports one target. The field, its
+resets and the rules where requests meet are in the interface specification
+(Vavau-DOA interface specification, sections Result output, Registers,
+Where requests meet and Resets). Grade 1475 (release 1.2) keeps its
+function, and release 1.3's grade stays buildable and signed off as it is.
+
+The change is made in metal only. Release 1.3's grade holds no spare cells,
+so the grade first gets new base layers that carry spares (the spare base,
+with release 1.3's function), which are signed off on their own. ECO 2 is
+then made on the spare base by rewiring spares, and its masks differ from
+the spare base's only in metal. Later changes can follow the same way. The
+runs are R37 to R47 (Vavau-DOA runs, R37 to R47).
+
+Spare base
+~~~~~~~~~~
+
+The spare base is a configuration of the grade's flow
+(flow/config_1600_spares.mk, build/spares, spares/spares.mk). It includes the
+grade's settings and runs every one of its scripts, with two additions:
+
+* flow/spares.tcl, after global placement and ahead of the scan stitch,
+  places the spare islands;
+* flow/hold_eco.tcl, after the routed skew repair, pads the last hold misses
+  under 8 ps at FF with a hold buffer each, places them with every other
+  cell locked, and routes the split nets again (R40, R41).
+
+The grade's netlist, constraints and footprint are used as they are. The
+scan restitch after the tree keeps buffers that are kept from the optimiser,
+so the spares' buffers survive it (R37); the grade and release 1.1 have no
+such buffer, and both rebuild to the same DEF as before (R41).
+
+The spare plan follows from the reach, the size of the changes that the
+spares must carry, and the goals:
+
+* Reach. Every standard cell must lie within 25 um (Manhattan) of an
+  island. A square grid of pitch p puts every point of a grid cell within
+  p of its centre, so the pitch is at most 25 um. The core of 198.99 x
+  136.08 um takes 8 x 6 points at 24.87 x 22.68 um, whose farthest point
+  lies 23.8 um from its island. Seven points fall on macros and are
+  dropped. Cells beside macro edges then lie up to 34.5 um from an island,
+  so islands are added at the farthest cell until every cell is in reach:
+  five more (R40).
+* Change size. ECO 2 takes four flops (two on hclk, two on clk_core) and
+  15 gates. A change of ECO 1's size takes 24 flops (12 hclk flops in the
+  AHB half of the bridge, six clk_core flops beside its core half and six
+  beside the decision) and 40 to 80 gates. The script adds islands until
+  the hclk region (the box of the bridge's hclk registers) holds 12 hclk
+  flops and the islands within reach of the bridge's core half and of the
+  decision hold six clk_core flops each: one island in the hclk region, two
+  beside the core half and one beside the decision. There are 50 islands.
+* Mix. Two flops an island, so that a register and its held or sampled
+  copy can share one, and a gate mix that builds muxes on existing enables
+  (AO22, AOI22), set and clear terms (NAND2, NOR2), inversions (INV),
+  compares (XOR2), OR terms into read data (OAI22, AO22), a BUFx4 for a net
+  that crosses the die and a hold buffer for a new short path. Each island
+  has its own tie cells.
+* Area and power. An island is 16 cells and 2.01 um2; 50 islands are 800
+  cells and 100.6 um2, 0.9% of the grade's cell area. The spare flops are
+  clocked; the gates have tied inputs and no output load.
+
+.. list-table:: Spare island
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - connections in the spare base
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - ungated clock of the island's region (hclk in the hclk region,
+       clk_core elsewhere), D on the island's tie-low, SE on scan_en, SI
+       and QN on the chains
+   * - nand2, nor2, inv
+     - NAND2x1, NOR2x1, INVx1 (LVT)
+     - 2 each
+     - inputs on the island's tie-low, output open, kept from the optimiser
+   * - ao22, aoi22, oai22, xor2
+     - AO22x1, AOI22x1, OAI22x1, XOR2x1 (LVT)
+     - 1 each
+     - as above
+   * - buf, hold
+     - BUFx4, HB1xp67 (LVT)
+     - 1 each
+     - as above
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - tie-low drives the island's inputs; tie-high's output is open
+
+The spare flops are not kept from the optimiser, since the tree builder
+must take them as sinks. They join the chains like every other flop, so the
+chains are six of 1,380 and two of 1,379 flops (R41). The islands
+therefore change placement, the tree, the chains and the routing, and the
+spare base's figures are its own (DR-23): ECO 2's goals are taken from
+them.
+
+The floorplan check (scripts/check_floorplan.tcl) counts the spares of the
+placed and final layouts by island and kind, the spare flops by clock and
+region, and the reach from every standard cell to the nearest island's
+centre. ``make spares-check-floorplan-island-fail`` shows the reach failing
+on a final layout with the island removed whose loss leaves the farthest
+cell. The layout picture (``make spares-picture``) marks the islands.
+
+The change on spares
+~~~~~~~~~~~~~~~~~~~~
+
+ECO 2's RTL patch (eco/eco2/rtl.patch) widens THRESHOLD's AHB register, held
+update bus, core copy and decision sample from 22 to 23 bits under their
+release 1.2 names, and qualifies the decision's separation term with the
+guard. Its four registers and their gates map onto spares as below; the
+names are the functions in eco/eco2/connect.tcl. A mux on an existing enable
+takes the flop's QN and the other input's inverse, so that an AOI22 or an
+AO22 gives the new value without an extra inverter. An OR is an AO22 with
+both inputs of each term on one net: no tie cell is wired, since the
+frozen comparison counted the spare base's open tie-high cells, which its
+netlist lists without pins, as cells added once they were connected (R46).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - function
+     - spare kind
+   * - ctrl_threshold[22] (hclk)
+     - guard_ahb
+     - flop on hclk
+   * - threshold_now[22], written or held, inverted
+     - guard_ahb_data_n, guard_ahb_next_n
+     - inv, ao22
+   * - set by ahb_hresetn
+     - guard_ahb_reset
+     - nand2
+   * - update_threshold_held[22] (hclk)
+     - guard_held, guard_held_next
+     - flop on hclk, aoi22
+   * - ahb_hrdata[22] from THRESHOLD reads
+     - guard_read_select, guard_read_term, guard_read_data
+     - nand2, nor2, ao22
+   * - threshold[22] (clk_core), set by the core reset
+     - guard_core, guard_core_set, guard_core_value, guard_core_next
+     - flop on clk_core, nand2, inv, ao22
+   * - threshold[22] to the decision, 88 um
+     - guard_core_repeat_1
+     - buf
+   * - threshold_sample[22] (clk_core)
+     - guard_sample, guard_take_n, guard_sample_next
+     - flop on clk_core, inv, aoi22
+   * - threshold_sample[22] and metric_sat
+     - guard_active
+     - nor2
+   * - one target if guarded
+     - guard_one_target
+     - ao22, both inputs of each term on one net
+
+Synthesis merged the decision's one-target signal into a single AO331
+(_111478_): its A term, on all three inputs, is an OA21 of registered signs
+of the threshold test; its B term ends the test's carry chain, and its C term
+is the separation compare's last carry. The guard is ORed into the A term.
+On the C term, where the separation test joins, it took that path's slack
+from +68.0 to +11.1 ps at SS, 11 ps under the spare base's WNS (R42); on the
+A term, whose path had +158.7 ps, no path of the change is under +38.0 ps
+and WNS is unchanged (R43). The carry chains of the test and of the compare
+gain no gate. The existing nets are read off registers and gates of the
+spare base's database by name; the script stops if one is missing.
+
+ECO stages
+~~~~~~~~~~
+
+``make eco2`` runs three stages from the spare base's 6_final.odb
+(eco/eco2/stages.mk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - connect
+     - eco/eco2/connect.tcl
+     - chooses for each function the nearest free spare of its kind (flops
+       on the clock of their register), first those placed beside named
+       registers, then the others beside the cells they connect; adds a
+       BUFx4 repeater for each 60 um of the core copy's way to the
+       decision; takes the chosen spares off their ties and D, wires them,
+       and removes the wires of every changed net
+   * - route
+     - eco/eco2/route.tcl, eco/eco2/splice.py
+     - in a scratch session from the connected DEF, makes every other
+       routed net special wiring shape for shape, clock nets included,
+       routes the changed nets alone on the flow's layers and adjustments,
+       and splices their wiring into the connected DEF, whose other text
+       stays byte for byte
+   * - final
+     - eco/eco2/stages.mk
+     - the flow's final report, drop analysis and GDS merge, and the timing
+       report by path group
+
+No instance is added, removed, moved, resized or renamed, and the fill and
+the supply layers stay. Timing is met by the choice of spares and the
+point of the change, with no sizing; no path of the change needed a hold
+buffer (``make eco2-endpoints``: least hold +20.9 ps at FF).
+
+Tests of the change
+~~~~~~~~~~~~~~~~~~~
+
+The guard's tests (eco/eco2/tb.patch) were written from the interface
+specification and the model by an author who had read neither RTL patch.
+Six runs, each started by +test=NAME:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - sat_guard_reset
+     - G after both resets, after each reset alone in mid-traffic, and in
+       the first cycle after each reset ends (read and write-back)
+   * - sat_guard_results
+     - G = 0 and G = 1 on saturated and unsaturated detections of the
+       saturation and saturation_mixed cases, every result against the
+       model
+   * - sat_guard_window
+     - (T, S, G) written in one write while idle, in flight and across a
+       decision, each result one of the two words' results
+   * - sat_guard_mix
+     - the same across a decision at every clk_core phase, on the
+       detection of saturation_mixed whose result under a mix of the two
+       words differs from both
+   * - sat_guard_core_reset
+     - the core copy of G set by a lone core reset and reloaded by the
+       update after it
+   * - sat_guard_ahb_reset
+     - detections in flight through a lone AHB reset keep their G, and the
+       update after it carries G = 1
+
+The bench takes twelve runs at most, and the doubly patched bench keeps
+release 1.3's twelve, so the six stand in ECO 2's sign-off as a second set
+of runs of the same bench, which counts for coverage and mutants. ``make
+eco2-bench-faults`` runs them with the threshold run on the doubly patched
+RTL (all pass), on release 1.3's RTL (all fail) and on four planted faults,
+each a patch of the doubly patched RTL (eco/eco2/faults):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - reset
+     - results
+     - window
+     - mix
+     - core reset
+     - AHB reset
+     - threshold
+   * - release 1.3's RTL
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+   * - G ignored
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+     - passes
+   * - guard from BEAM_SAT
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+     - passes
+   * - G reset to 0
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+     - caught
+   * - G from the live core copy
+     - passes
+     - passes
+     - passes
+     - caught
+     - passes
+     - passes
+     - passes
+
+The live-copy fault is seen only by a write across a decision that lands
+between the sample and the decision, at the phase that sat_guard_mix
+walks. The threshold run is ECO 1's and knows no G. The same author read
+ECO 1's separation tests against the specification and added three runs on
+request (eco/tb.patch, eco/eco.mk): separation_window_reverse,
+separation_resets and separation_sweep.
+
+The equivalence of ECO 2's final netlist with the doubly patched RTL is two
+proofs (``make eco2-equivalence``): the synthesised reference against the
+RTL, and the layout's netlist against the reference with its four new
+registers under the names of the spares that carry them. A proof straight
+from the RTL found no relation between the registers, since the spares'
+names share nothing with the RTL's (R45). The sign-off's own rtl check
+proves the final netlist against the RTL directly.
+
+Sign-off of the spare base and ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/vavau_doa_1600_spares.toml (vavau_doa_1600-spares) includes the
+grade's limits under the spare base's name and has the grade's modes,
+crossings, goals and faults, with the spare base's layout and views and the
+removed-island fault. signoff/vavau_doa_1600_eco2.toml (vavau_doa_1600-eco2)
+includes the same limits under ECO 2's name, names the doubly patched RTL
+and testbench (eco/eco2/design.json, clk_core at 624 ps in the bench), and
+holds a frozen table against the spare base's final DEF: base layers,
+placement, clock tree, pins, pin order, outline, and the supply layers M8,
+V8 and M9. Its crossings list the held G spare and the core-copy spare as a
+qualified crossing with T's reason (DR-24). Its goals are the grade's
+(power, cell area, the abstract's equality with release 1.2's), no cell
+added, removed, moved or resized, and setup at SS within 5 ps of the spare
+base's sign-off WNS. Release 1.1's own checks, route gate and floorplan
+check run on both layouts, and the equivalence of each final netlist with
+its RTL. One ``make signoff`` signs off release 1.1, ECO 1, the grade, the
+spare base and ECO 2.

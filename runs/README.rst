@@ -341,3 +341,102 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 73,182 cells, 10,913 um2 cells, 161.22 mW
      - r11_grade1600.rst
+   * - R37
+     - spare base, global placement with 47 islands, seven threads; clock tree stage stopped (restitch removed spare buffers)
+     -
+     -
+     -
+     -
+     -
+     - 47 islands, 752 spare cells
+     - r12_spares_eco2.rst
+   * - R38
+     - spare base to GDS, seven threads, partial sign-off
+     - +25.8 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 47 islands
+     - r12_spares_eco2.rst
+   * - R39
+     - ECO 2 on R38's base, stages working
+     - +21.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 19 spares, 46 nets
+     - r12_spares_eco2.rst
+   * - R40
+     - spare base, 50 islands, eight threads; one hold miss at FF
+     - +22.4
+     - 0
+     - -2.2 (flow)
+     - 0
+     - 0
+     - 73,956 cells, 22.4% SLVT
+     - r12_spares_eco2.rst
+   * - R41
+     - spare base with the routed hold repair (four HB3 cells)
+     - +22.4
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - 73,960 cells, 22.39% SLVT, 2,319 hold buffers
+     - r12_spares_eco2.rst
+   * - R42
+     - ECO 2, guard on the separation term
+     - +11.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 19 spares, 48 nets
+     - r12_spares_eco2.rst
+   * - R43
+     - ECO 2, guard on the sign term
+     - +22.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 19 spares, 48 nets
+     - r12_spares_eco2.rst
+   * - R44
+     - spare base sign-off with ``--record``: all checks but the island fault, which passed after its fix
+     - +25.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 11,021.2 um2 cells, 162.23 mW
+     - r12_spares_eco2.rst
+   * - R45
+     - ECO 2 equivalence: four jobs from the RTL undecided, two proofs equivalent
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_spares_eco2.rst
+   * - R46
+     - ECO 2 sign-off with ``--record``
+     - +25.2 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 11,021.2 um2 cells, 162.23 mW, 0 cells added
+     - r12_spares_eco2.rst
+   * - R47
+     - CI on commit ``3b12416`` (clean clone, empty HOME, eight threads): every step to ECO 2's equivalence in 41 min, which stopped on a missing prerequisite; after the fix (``6caeb4c``) the last two targets passed in 4 min 29 s
+     -
+     -
+     -
+     -
+     -
+     - spare base and ECO 2 as in R41 and R46
+     - r12_spares_eco2.rst

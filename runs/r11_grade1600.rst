@@ -106,15 +106,16 @@ overflow on M2. The run was stopped there, not routed.
 Diagnosis: the netlist, not the wire. The failing classes are the
 datapath's multipliers and squares, whose depth the repair can only buy
 with threshold swaps; no failing path had a long net (the worst net on the
-worst path drives 6 pins beside its driver). Synthesis's FLOW-044 named
-a higher effort for a miss of this size.
+worst path drives 6 pins beside its driver). Synthesis's own warning
+named a higher effort for a miss of this size (tools/README.rst, section
+Speed grade 1600).
 
 R30: synthesis at high effort, timing met at sign-off
 ----------------------------------------------------
 
-Fix: the grade's synthesis at ``-effort high`` (tools/README.rst, section
-Speed grade 1600): 68,141 cells, the estimate's miss 30 ps, the effort-3
-build rated 6.1% better than effort 2. Nothing else changed.
+Fix: the grade's synthesis at its high effort (tools/README.rst, section
+Speed grade 1600): 68,141 cells, the estimate's miss 30 ps, the build rated
+6.1% better than the default effort's. Nothing else changed.
 
 .. list-table::
    :header-rows: 1

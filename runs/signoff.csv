@@ -56,3 +56,41 @@ vavau_doa_1600,setup_slack_ns,0.02283
 vavau_doa_1600,synth_cells,68123
 vavau_doa_1600,timed_endpoints,57097
 vavau_doa_1600,wire_length_um,370302
+vavau_doa_1600-eco2,bench_cycles_per_detection,523
+vavau_doa_1600-eco2,bench_latency_cycles,1078
+vavau_doa_1600-eco2,bench_paced_cycles_per_detection,544
+vavau_doa_1600-eco2,bench_power_from_ns,45445
+vavau_doa_1600-eco2,bench_power_to_ns,55235.5
+vavau_doa_1600-eco2,cell_area_um2,11021.2
+vavau_doa_1600-eco2,core_area_um2,27078.6
+vavau_doa_1600-eco2,die_area_um2,28544.7
+vavau_doa_1600-eco2,die_aspect_ratio,1.44808
+vavau_doa_1600-eco2,excepted_endpoints,263
+vavau_doa_1600-eco2,exceptions,9
+vavau_doa_1600-eco2,hold_slack_ns,0.00512
+vavau_doa_1600-eco2,max_delays_ns,4.95
+vavau_doa_1600-eco2,period_ns,0.625
+vavau_doa_1600-eco2,power_mw,162.229
+vavau_doa_1600-eco2,setup_slack_ns,0.025191
+vavau_doa_1600-eco2,synth_cells,68529
+vavau_doa_1600-eco2,timed_endpoints,57405
+vavau_doa_1600-eco2,wire_length_um,373311
+vavau_doa_1600-spares,bench_cycles_per_detection,523
+vavau_doa_1600-spares,bench_latency_cycles,1078
+vavau_doa_1600-spares,bench_paced_cycles_per_detection,544
+vavau_doa_1600-spares,bench_power_from_ns,45445
+vavau_doa_1600-spares,bench_power_to_ns,55235.5
+vavau_doa_1600-spares,cell_area_um2,11021.2
+vavau_doa_1600-spares,core_area_um2,27078.6
+vavau_doa_1600-spares,die_area_um2,28544.7
+vavau_doa_1600-spares,die_aspect_ratio,1.44808
+vavau_doa_1600-spares,excepted_endpoints,261
+vavau_doa_1600-spares,exceptions,9
+vavau_doa_1600-spares,hold_slack_ns,0.004829
+vavau_doa_1600-spares,max_delays_ns,4.95
+vavau_doa_1600-spares,period_ns,0.625
+vavau_doa_1600-spares,power_mw,162.226
+vavau_doa_1600-spares,setup_slack_ns,0.025191
+vavau_doa_1600-spares,synth_cells,68123
+vavau_doa_1600-spares,timed_endpoints,57397
+vavau_doa_1600-spares,wire_length_um,372762

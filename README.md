@@ -6,28 +6,132 @@ beams against a calibrated manifold, scores every single angle and all 2,016
 angle pairs, and returns the best single angle, the best pair and the number
 of targets on a 128-bit AXI4-Stream port. Two targets are declared only when
 the pair fit beats the single angle by the threshold T and, from release
-1.2, the pair lies at least MIN_SEPARATION grid steps apart. Tables, T and
-the separation are loaded over AHB-Lite. It is delivered as one flat ASAP7
+1.2, the pair lies at least MIN_SEPARATION grid steps apart; from release
+1.4, grade 1600 reports one target for a detection whose pair metric
+saturated, unless THRESHOLD.SAT_GUARD is cleared. Tables, T, the separation
+and the guard are loaded over AHB-Lite. It is delivered as one flat ASAP7
 hard macro with 18 SRAM macros, in two speed grades: clk_core at 1.475 GHz
-(678 ps) at the SS corner, and from release 1.3 at 1.6 GHz (625 ps).
+(678 ps) at the SS corner, and at 1.6 GHz (625 ps).
 
-![Routed layout of speed grade 1600, run R35](runs/layout_1600.png)
+![Routed layout of ECO 2 on the spare base of grade 1600, run R43: spare islands in blue, the 19 spares that ECO 2 uses in red](runs/layout_eco2.png)
 
 ## Grades
 
-Two speed grades of the same block stand in this tree, with one function,
-one outline, one pin plan, one supply grid and one abstract, so that an
-SoC can place either in the same hole:
+Two speed grades of the same block stand in this tree, with one outline,
+one pin plan, one supply grid and one abstract, so that an SoC can place
+either in the same hole:
 
-| grade | clk_core at SS | sign-off configuration | layout | release |
-|---|---|---|---|---|
-| 1475 (release 1.2) | 678 ps, 1.475 GHz | `signoff/vavau_doa_eco1.toml` | ECO 1 on release 1.1's routed database, `build/eco/` | 1.2 |
-| 1600 | 625 ps, 1.6 GHz | `signoff/vavau_doa_1600.toml` | its own full flow from the patched RTL, `build/g1600/` | 1.3 |
+| grade | clk_core at SS | function | sign-off configuration | layout | release |
+|---|---|---|---|---|---|
+| 1475 | 678 ps, 1.475 GHz | T and MIN_SEPARATION | `signoff/vavau_doa_eco1.toml` | ECO 1 on release 1.1's routed database, `build/eco/` | 1.2 |
+| 1600 | 625 ps, 1.6 GHz | T and MIN_SEPARATION | `signoff/vavau_doa_1600.toml` | its own full flow from ECO 1's RTL, `build/g1600/` | 1.3 |
+| 1600, spare base | 625 ps, 1.6 GHz | release 1.3's | `signoff/vavau_doa_1600_spares.toml` | the grade's flow with 50 spare islands, `build/spares/` | base layers of 1.4 |
+| 1600 with ECO 2 | 625 ps, 1.6 GHz | T, MIN_SEPARATION and SAT_GUARD | `signoff/vavau_doa_1600_eco2.toml` | ECO 2 in metal on the spare base, `build/eco2/` | 1.4 |
 
-Release 1.1 (`signoff/vavau_doa.toml`, `build/flow/`) stays buildable and
-signed off beside them, and its routed database is where ECO 1 starts.
+Software tells the grades apart by reading THRESHOLD after ahb_hresetn: bit
+22 reads 1 on grade 1600 from release 1.4 and 0 on the others (interface
+specification, section Registers). Release 1.1 (`signoff/vavau_doa.toml`,
+`build/flow/`) stays buildable and signed off beside them, and its routed
+database is where ECO 1 starts.
 
 ## Status
+
+Release 1.4 gives grade 1600 the saturation guard as a metal-only change
+(plan, section ECO 2). The grade first got new base layers with 50 spare
+islands (the spare base, release 1.3's function), and ECO 2 rewires 19 of
+their spares. Release 1.3's grade, release 1.1 and ECO 1 are unchanged;
+release 1.1's and the grade's layouts rebuilt to the same final DEF, and
+ECO 1's was rebuilt but not compared.
+
+The figures of the spare base are R44's, `signoff run --record` on the
+layout that commit `580d6d3`'s scripts build (R41); ECO 2's are R46's, on
+the layout that commit `3b12416` builds; release 1.3's are R35's. The run
+records are in `runs/` (Vavau-DOA runs, R37 to R47), the sign-off's figures
+in `runs/signoff.csv`.
+
+| target | specification or plan (grade 1600) | spare base (R41, R44) | ECO 2 (R46) | release 1.3 (R35) | run or test |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS of every check but faults, 28 passed, goals 7 of 7 (R44); faults 2 of 2 in a run of their own after the island fault's fix | SIGNOFF PASS, 30 passed, goals 12 of 12, frozen 9 of 9 (R46) | SIGNOFF PASS (R35, R36) | R44, R46 |
+| clock | 625 ps at SS | setup +25.2 ps at SS, +155.3 ps at FF (functional); +4.74 ns shift; TNS 0 | +25.2 ps at SS, +155.6 ps at FF; +4.74 ns shift; TNS 0 | +22.8 ps at SS, +149.8 ps at FF | R44, R46 |
+| ECO 2's setup goal | within 5 ps of the spare base's WNS at SS: at least +20.2 ps | (the reference) | +25.2 ps, met (the spare base's +25.2 ps) | | R46, goal |
+| hold | met at SS and FF in both modes | +4.8 ps at FF, +29.3 ps at SS (both modes) | +5.1 ps at FF, +29.9 ps at SS (both modes) | +5.6 ps at FF, +14.4 ps at SS | R44, R46 |
+| spares | every cell within 25 um of an island; 12 hclk flops in the hclk region, 6 clk_core flops by the bridge's core half and by the decision | 50 islands, 800 cells, 100.6 um2; 100 flops (12 hclk); farthest cell 24.4 um | 19 used: 4 flops, 4 AO22, 2 AOI22, 3 NAND2, 2 NOR2, 3 INV, 1 BUFx4 | none | floorplan check, R41, R43 |
+| frozen | no cell added, removed, moved or resized; base layers, placement, tree, pins, outline, M8 and M9 kept | | cells added, removed, moved, resized: 0, 0, 0, 0; 46 nets rerouted, the changed nets; base layers, placement, tree, pins, pin order, outline, M8, V8 and M9 unchanged | | R46 |
+| power | at most 170 mW at TT on the workload (goal) | 162.23 mW | 162.23 mW | 161.22 mW | R44, R46 |
+| cell area | at most 11,200 um2 (goal) | 11,021.2 um2 | 11,021.2 um2 | 10,912.9 um2 | R44, R46 |
+| SLVT share | at most 25% of cells | 22.39% (16,558 of 73,960) | the same | 22.2% | own check |
+| hold buffers | at most 5,600 | 2,319 | the same | 2,363 | own check |
+| clock skew | at most 30 ps (clk_core) | 10.9 ps late and 15.5 ps early at SS, 15.7 and 16.1 ps at FF (sign-off's own figure over every sink 32.3 ps) | the same tree (sign-off's own figure 32.3 ps) | 15.8 and 19.3 ps at SS | own check |
+| insertion delay | at most 312 ps at SS | 247.0 ps clk_core, 238.1 ps hclk | the same | 249.0 ps | own check |
+| static IR drop | at most 3% per rail | 2.68% (18.7 mV) VDD | 2.68% (18.7 mV) VDD | 2.67% | R44, R46 |
+| utilisation | the area goal leaves 69.9% | 69.23% final | the same | 68.83% | own check |
+| router DRC, overflow | none | 0 and 0 | 0 and 0 (the changed nets) | 0 and 0 | route gate |
+| footprint | outline, pins, supply grid and abstract of release 1.2 | abstract equal to release 1.2's | abstract equal to release 1.2's | equal | abstract check |
+| hand-off views | built, checked and tried as for release 1.3 | abstract only | built and checked; abstract trial passed; every port's model within 12 ps of flat timing, worst 11.11 ps (hold of ahb_hwdata[26] at SS); both trials fail on spoiled views | within 12 ps, worst 11.18 ps | `make eco2-handoff` |
+| scan | 8 chains balanced within one flop | six of 1,380 and two of 1,379 | the same links | 1,367 and 1,366 | own check |
+| throughput, latency | at most 544 and 1,100 cycles | 523 and 1,078 | 523 and 1,078 | 523 and 1,078 | bench workload |
+| equivalence | final netlist equal to the RTL | passed (R41) | reference against the RTL and the layout against the reference passed; the sign-off's rtl check passed | passed | CI, R45, R46 |
+| guard tests | from a second author, failing on release 1.3 and on planted faults | | six runs, all failing on release 1.3's RTL; the four planted faults caught (G from the live copy by one run only) | | `make eco2-bench-faults` |
+
+
+What changed in release 1.4 (plan, section ECO 2; `runs/r12_spares_eco2.rst`):
+
+* The spare base: `flow/config_1600_spares.mk`, `spares/spares.mk` and
+  `flow/spares.tcl` place 50 islands of 16 cells on a 25 um grid after
+  global placement; `flow/hold_eco.tcl` pads the last four hold misses on
+  the routed layout. The restitch after the tree keeps buffers kept from
+  the optimiser; release 1.1 and the grade rebuild to the same DEF.
+* ECO 2: the RTL, model, case and bench patches in `eco/eco2/`, the cases
+  `tests/cases/saturation` and `tests/cases/saturation_mixed`, and three
+  stages on the spare base's routed database (`eco/eco2/stages.mk`):
+  connect 19 spares, route the 46 changed nets with every other net held
+  as special wiring and splice them back, and the flow's final stage.
+* The guard's tests come from an author who had read neither RTL patch;
+  they fail on release 1.3's RTL and on four planted faults (`make
+  eco2-bench-faults`). The same author added three separation runs to ECO
+  1's bench.
+* The floorplan check counts the spares and measures the reach, and fails
+  with an island removed; the layout pictures mark the islands and the
+  used spares.
+
+What stays open, and what was not done:
+
+* No `make signoff` of all five configurations ran in this session, with
+  `--record` or at the release bars, and release 1.4 is not tagged. The
+  spare base and ECO 2 were each signed off by a whole `signoff run
+  --record` of their own (R44, R46); release 1.1, ECO 1 and the grade were
+  not signed off again. Release 1.1's and the grade's layouts rebuilt to
+  the same final DEF after the restitch change; ECO 1's was rebuilt but
+  not compared.
+* The spare base's whole run R44 failed its island fault, whose command
+  started the flow in the sign-off's copy; after the fix that fault
+  passed in a run of the faults alone, not in a whole run.
+* ECO 2's hand-off views were built, checked and tried (`make
+  eco2-handoff`, 5 min 14 s): the abstract trial passed, every port's model
+  was within 12 ps of flat timing at SS and FF (worst 11.11 ps, hold of
+  ahb_hwdata[26] at SS, 0.89 ps to spare), and both trials failed on their
+  spoiled views. The spare base's views were not built beyond its abstract,
+  which equals release 1.2's (`make spares-handoff` was not run).
+* The equivalence checker found no relation between the registers when
+  proving ECO 2's netlist straight from the RTL; the check is two proofs
+  through the synthesised reference (tools/README.rst, section ECO 2), and
+  on the spoiled copy it ends with no answer, not with a difference.
+* The guard joins the one-target gate's sign term, not the separation
+  term that the plan named: in this netlist the separation compare is a
+  carry chain that the guard took to +11.1 ps (R42).
+* The live-core-copy fault of the guard is caught by one test only
+  (sat_guard_mix); a mix of T with G cannot show at the ports. ECO 1's
+  bench still does not cover S at distances 4 to 30 and 34 to 61, a
+  THRESHOLD write meeting a CTRL update in flight, or the core copies'
+  value during a core reset, which the ports cannot show.
+* The spare base's least hold at sign-off is +4.8 ps at FF, 0.8 ps under
+  release 1.3's grade.
+* As in release 1.3: two mutants survive, the SRAM macros have typical-only
+  views and no layout in the GDS, and the views were tried in a scratch top
+  only.
+
+## Release 1.3 figures
+
 
 Release 1.3 adds speed grade 1600 (plan, section Speed grade 1600). The
 grade is built from ECO 1's patched RTL, synthesised against its own
@@ -97,13 +201,14 @@ grade 1600):
 
 What stays open, and what was not done:
 
-* The bench for ECO 1 is still not from a second author. No second
-  engineer was available in this job; the new window test and the
-  planted faults were written by the author of the RTL patch. The bench
-  covers S = 0, 1, 2, 32 and 63, pairs at S - 1, S and S + 1, (T, S) written
-  idle, in flight and across a decision, and each reset alone with S set;
-  the > for >= fault is caught by the threshold run's settled cases but not
-  by the window test on its own.
+* ECO 1's bench was written by the author of its RTL patch. In release
+  1.4 an author who had read neither RTL patch read its separation tests
+  against the interface specification and added three runs on request
+  (separation_window_reverse, separation_resets, separation_sweep), which
+  catch the strict and swapped faults and pass on ECO 1's RTL. Still not
+  covered: S at distances 4 to 30 and 34 to 61, a THRESHOLD write meeting
+  a CTRL update in flight, and the core copies' value during a core reset,
+  which the ports cannot show.
 * The grade's SS model trial passes with 1.2 ps to spare: hold of
   ahb_hwdata[26] is 11.18 ps more pessimistic in the model than in flat
   timing, against the trial's 12 ps (R34).
@@ -135,7 +240,7 @@ its asap7 platform, Yosys, Verilator, KLayout and Python 3.
 | `make check-floorplan` | holds the layout to the floorplan and scan targets |
 | `make checks` | scan shift simulation, four-state reset simulation, utilisation, clock tree, SLVT share, chain balance, hold-buffer count and the loop groups' setup and hold buffers |
 | `make check-route` | the route gate: router DRC, unrouted nets, overflow, slack |
-| `make signoff` | the flow, the ECO and the grade to GDS, the whole sign-off of release 1.1, of ECO 1 and of the grade, each with its own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars and builds every layout's views first |
+| `make signoff` | every layout to GDS, the whole sign-off of release 1.1, ECO 1, the grade, the spare base and ECO 2, each with its own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars and builds every layout's views first |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC into `build/handoff/`, each checked |
 | `make handoff-trial` | the abstract in an empty top, and each model against flat timing port by port |
 | `make handoff-trial-fails` | each trial failing on a spoiled view |
@@ -153,6 +258,20 @@ its asap7 platform, Yosys, Verilator, KLayout and Python 3.
 | `make grade-hold-correlation` | the grade's hold correlation, flow against a sign-off run, per endpoint |
 | `make grade-handoff` | the grade's hand-off views in `build/g1600/handoff/`, built, checked and tried |
 | `make grade-picture` | the grade's layout picture, `build/g1600/layout.png` |
+| `make spares` | the spare base: the grade's flow with the spare islands and the routed hold repair, into `build/spares/` |
+| `make spares-checks spares-check-route spares-check-floorplan spares-check-lef` | release 1.1's own checks, route gate, floorplan check with the spare count and reach, and the abstract comparison on the spare base |
+| `make spares-check-floorplan-island-fail` | the reach failing on the spare base's final layout with an island removed |
+| `make spares-equivalence` | the spare base's final netlist against ECO 1's RTL |
+| `make spares-handoff` | the spare base's hand-off views in `build/spares/handoff/`, built, checked and tried |
+| `make spares-picture` | the spare base's picture with the islands marked, `build/spares/layout.png` |
+| `make eco2-source` | the doubly patched copy (ECO 1, then ECO 2) with the saturation cases, in `build/eco2/src/` |
+| `make eco2` | ECO 2 on the spare base's routed database, its stages in `build/eco2/stages/`, the layout in `build/eco2/flow/` |
+| `make eco2-endpoints` | setup at SS and hold at FF of the change's own endpoints |
+| `make eco2-checks eco2-check-route eco2-check-floorplan eco2-check-lef` | release 1.1's own checks, route gate, floorplan check and the abstract comparison on ECO 2's layout |
+| `make eco2-equivalence eco2-equivalence-fails` | the synthesised reference against the doubly patched RTL, ECO 2's final netlist against the reference, and the second proof not passing on a spoiled copy |
+| `make eco2-bench-faults` | the guard tests on the doubly patched RTL, on release 1.3's RTL and on four planted faults of the guard |
+| `make eco2-handoff` | ECO 2's hand-off views in `build/eco2/handoff/`, built, checked and tried |
+| `make eco2-picture` | ECO 2's picture with the islands and the used spares marked, `build/eco2/layout.png` |
 | `make ci` | what CI runs |
 
 The test command is:
@@ -160,16 +279,26 @@ The test command is:
     make ci
 
 It runs the bench, coverage and mutants through the sign-off command, the
-model's self-check, the ECO's patched copy and its bench, the separation
-tests on planted faults, the grade's bench at 624 ps, the flow at full size
-to GDS, the floorplan check, the sign-off's early constraint check on the
-placed DEF, the route gate (router DRC, unrouted nets, overflow, slack), the
-equivalence of the final netlist with the RTL, the ECO stages with their
-route gate and the equivalence of the ECO's netlist with the patched RTL,
-and the grade's synthesis and full flow to GDS with its route gate and the
-equivalence of its netlist with the patched RTL. Left out of CI, for their
-time: the whole sign-offs (about 25, 18 and 22 minutes) and the hand-off
-views, which `make signoff` runs. CI took 20 min 13 s on eight threads (commit `031eeda`, beside the record run, at a lower priority).
+model's self-check, ECO 1's patched copy and its bench, the separation
+tests on planted faults, the grade's bench at 624 ps, ECO 2's doubly
+patched copy and its bench, the guard tests on planted faults, the flow at
+full size to GDS, the floorplan check, the sign-off's early constraint
+check on the placed DEF, the route gate (router DRC, unrouted nets,
+overflow, slack), the equivalence of the final netlist with the RTL, ECO
+1's stages with their route gate and equivalence, the spare base's
+synthesis and full flow to GDS with its floorplan check, island fault,
+route gate and equivalence, and ECO 2's stages with their route gate and
+the two equivalence proofs and their spoiled copy. The spare base's flow
+stands in CI for the grade's, whose scripts it runs too, so that CI stays
+near half an hour (.ci/run); `make signoff` rebuilds the grade. Left out of
+CI, for their time: the whole sign-offs and the hand-off views, which
+`make signoff` runs. On a clean clone of commit `3b12416` with an empty
+build folder and an empty HOME, eight threads, beside ECO 2's sign-off,
+`.ci/run` ran every step up to ECO 2's equivalence in 41 min, and stopped
+there: the synthesised reference was not a prerequisite (R47). With that
+fixed (commit `6caeb4c`), the two remaining targets passed in the same
+build in 4 min 29 s. CI therefore takes about 45 minutes, over the half
+hour it aims at; the whole of `.ci/run` was not run again on `6caeb4c`.
 `build/` may be a link to a scratch folder.
 
 The implementation plan, the interface specification, the integration
