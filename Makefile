@@ -269,7 +269,9 @@ include eco/eco2/bench.mk
 # guard tests, the flow at full size to GDS, the early constraint check on
 # the placed DEF, the layout gates, ECO 1's stages with their route gate and
 # equivalence, the spare base's flow to GDS and ECO 2's stages on it, each
-# with its route gate and equivalence
+# with its route gate and equivalence. The layout gates run two at a time:
+# each takes one or four threads, and their order-only inputs are built
+# before, so that the pair stays within eight threads and starts no flow.
 SIGNOFF_CONFIG := signoff/vavau_doa.toml
 ECO_SIGNOFF_CONFIG := signoff/vavau_doa_eco1.toml
 GRADE_SIGNOFF_CONFIG := signoff/vavau_doa_1600.toml
@@ -287,18 +289,17 @@ ci:
 	$(MAKE) --no-print-directory eco-bench-faults
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/grade_function
 	$(MAKE) --no-print-directory flow
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+	$(MAKE) --no-print-directory -j2 -Oline check-floorplan check-floorplan-fails check-route check-route-fails \
+	  equivalence equivalence-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def -j $(NUM_CORES) --out $(CI_BUILD)/early
-	$(MAKE) --no-print-directory check-route check-route-fails
-	$(MAKE) --no-print-directory equivalence equivalence-fails
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco-check-route eco-equivalence
 	$(MAKE) --no-print-directory eco2-source
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/eco2_function
 	$(MAKE) --no-print-directory eco2-bench-faults
 	$(MAKE) --no-print-directory spares
-	$(MAKE) --no-print-directory spares-check-floorplan spares-check-floorplan-island-fail
-	$(MAKE) --no-print-directory spares-check-route spares-equivalence
+	$(MAKE) --no-print-directory -j2 -Oline spares-check-floorplan spares-check-floorplan-island-fail \
+	  spares-check-route spares-equivalence
 	$(MAKE) --no-print-directory eco2
 	$(MAKE) --no-print-directory eco2-check-route eco2-equivalence eco2-equivalence-fails
 
