@@ -312,7 +312,7 @@ ci:
 SIGNOFF_FLAGS ?=
 RELEASE_RUN = $(filter --release,$(SIGNOFF_FLAGS))
 SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds $(ECO_WORK)/final.gds $(GRADE_WORK)/final.gds $(SPARES_WORK)/final.gds \
-  $(ECO2_WORK)/final.gds $(HANDOFF)/vavau_doa.lef \
+  $(ECO2_WORK)/final.gds $(ECO2_SRC)/patched $(ECO2_SYNTH_NETLIST) $(HANDOFF)/vavau_doa.lef \
   $(if $(RELEASE_RUN),$(HANDOFF_VIEWS) $(HANDOFF_TRIAL)/top.v $(HANDOFF_TRIAL)/flat_ss.tsv)
 
 signoff: $(SIGNOFF_NEEDS)
