@@ -1613,4 +1613,5 @@ added, removed, moved or resized, and setup at SS within 5 ps of the spare
 base's sign-off WNS. Release 1.1's own checks, route gate and floorplan
 check run on both layouts, and the equivalence of each final netlist with
 its RTL. One ``make signoff`` signs off release 1.1, ECO 1, the grade, the
-spare base and ECO 2.
+spare base and ECO 2; at the release bars it gave SIGNOFF PASS for all five
+on a clean build (Vavau-DOA runs, R49).

@@ -440,3 +440,39 @@ on this machine with eight threads for the layout and four for synthesis.
      -
      - spare base and ECO 2 as in R41 and R46
      - r12_spares_eco2.rst
+   * - R48
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder: release 1.1, ECO 1, the grade and the spare base SIGNOFF PASS with their own checks; ECO 2 stopped on its missing doubly patched copy
+     - as recorded
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - runs/signoff.csv unchanged
+     - r13_release14.rst
+   * - R49
+     - release 1.4: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of ``61ab483`` with an empty build folder, SIGNOFF PASS for all five configurations, record 21 of 21 each, in 2 h 39 min
+     - as recorded
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - five final DEFs as in R48
+     - r13_release14.rst
+   * - R50
+     - CI on commit ``f429753`` (clean clone, empty HOME, eight threads, beside R48): passed in 29 min 31 s
+     - +22.4 (ECO 2's flow)
+     - 0
+     - +8.2 (ECO 2's flow)
+     - 0
+     - 0
+     - spare base and ECO 2 as in R41 and R46
+     - r13_release14.rst
+   * - R51
+     - the spare base's hand-off views built, checked and tried
+     -
+     -
+     -
+     -
+     -
+     - every port's model within 12 ps, worst 11.12 ps
+     - r13_release14.rst

@@ -40,18 +40,19 @@ Release 1.4 gives grade 1600 the saturation guard as a metal-only change
 (plan, section ECO 2). The grade first got new base layers with 50 spare
 islands (the spare base, release 1.3's function), and ECO 2 rewires 19 of
 their spares. Release 1.3's grade, release 1.1 and ECO 1 are unchanged;
-release 1.1's and the grade's layouts rebuilt to the same final DEF, and
-ECO 1's was rebuilt but not compared.
+release 1.1's and the grade's layouts rebuilt to the same final DEF. One
+`make signoff` at the release bars, on a clean build of commit `61ab483`,
+gave SIGNOFF PASS for all five configurations (R49, section Release 1.4).
 
 The figures of the spare base are R44's, `signoff run --record` on the
 layout that commit `580d6d3`'s scripts build (R41); ECO 2's are R46's, on
 the layout that commit `3b12416` builds; release 1.3's are R35's. The run
-records are in `runs/` (Vavau-DOA runs, R37 to R47), the sign-off's figures
+records are in `runs/` (Vavau-DOA runs, R37 to R51), the sign-off's figures
 in `runs/signoff.csv`.
 
 | target | specification or plan (grade 1600) | spare base (R41, R44) | ECO 2 (R46) | release 1.3 (R35) | run or test |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS of every check but faults, 28 passed, goals 7 of 7 (R44); faults 2 of 2 in a run of their own after the island fault's fix | SIGNOFF PASS, 30 passed, goals 12 of 12, frozen 9 of 9 (R46) | SIGNOFF PASS (R35, R36) | R44, R46 |
+| sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed, goals 7 of 7 (R48); at the release bars 30 passed, faults 4 of 4, record 21 of 21 (R49) | SIGNOFF PASS, 30 passed, goals 12 of 12, frozen 9 of 9 (R46); at the release bars 31 passed, faults 3 of 3, record 21 of 21 (R49) | SIGNOFF PASS (R35, R36) | R48, R49 |
 | clock | 625 ps at SS | setup +25.2 ps at SS, +155.3 ps at FF (functional); +4.74 ns shift; TNS 0 | +25.2 ps at SS, +155.6 ps at FF; +4.74 ns shift; TNS 0 | +22.8 ps at SS, +149.8 ps at FF | R44, R46 |
 | ECO 2's setup goal | within 5 ps of the spare base's WNS at SS: at least +20.2 ps | (the reference) | +25.2 ps, met (the spare base's +25.2 ps) | | R46, goal |
 | hold | met at SS and FF in both modes | +4.8 ps at FF, +29.3 ps at SS (both modes) | +5.1 ps at FF, +29.9 ps at SS (both modes) | +5.6 ps at FF, +14.4 ps at SS | R44, R46 |
@@ -67,7 +68,7 @@ in `runs/signoff.csv`.
 | utilisation | the area goal leaves 69.9% | 69.23% final | the same | 68.83% | own check |
 | router DRC, overflow | none | 0 and 0 | 0 and 0 (the changed nets) | 0 and 0 | route gate |
 | footprint | outline, pins, supply grid and abstract of release 1.2 | abstract equal to release 1.2's | abstract equal to release 1.2's | equal | abstract check |
-| hand-off views | built, checked and tried as for release 1.3 | abstract only | built and checked; abstract trial passed; every port's model within 12 ps of flat timing, worst 11.11 ps (hold of ahb_hwdata[26] at SS); both trials fail on spoiled views | within 12 ps, worst 11.18 ps | `make eco2-handoff` |
+| hand-off views | built, checked and tried as for release 1.3 | built and checked; abstract trial passed; every port's model within 12 ps of flat timing, worst 11.12 ps (hold of ahb_hwdata[26] at SS); both trials fail on spoiled views (R51) | built and checked; abstract trial passed; every port's model within 12 ps of flat timing, worst 11.11 ps (hold of ahb_hwdata[26] at SS); both trials fail on spoiled views | within 12 ps, worst 11.18 ps | `make eco2-handoff` |
 | scan | 8 chains balanced within one flop | six of 1,380 and two of 1,379 | the same links | 1,367 and 1,366 | own check |
 | throughput, latency | at most 544 and 1,100 cycles | 523 and 1,078 | 523 and 1,078 | 523 and 1,078 | bench workload |
 | equivalence | final netlist equal to the RTL | passed (R41) | reference against the RTL and the layout against the reference passed; the sign-off's rtl check passed | passed | CI, R45, R46 |
@@ -96,22 +97,19 @@ What changed in release 1.4 (plan, section ECO 2; `runs/r12_spares_eco2.rst`):
 
 What stays open, and what was not done:
 
-* No `make signoff` of all five configurations ran in this session, with
-  `--record` or at the release bars, and release 1.4 is not tagged. The
-  spare base and ECO 2 were each signed off by a whole `signoff run
-  --record` of their own (R44, R46); release 1.1, ECO 1 and the grade were
-  not signed off again. Release 1.1's and the grade's layouts rebuilt to
-  the same final DEF after the restitch change; ECO 1's was rebuilt but
-  not compared.
+* `make signoff SIGNOFF_FLAGS=--record` (R48) passed release 1.1, ECO 1,
+  the grade and the spare base with every own check, and wrote their
+  figures byte for byte as committed; ECO 2's run in it stopped on its
+  doubly patched copy and reference, which an empty build folder lacked.
+  After the fix ECO 2 was not recorded again on this commit: its figures
+  are R46's, on the same final DEF, and the release run compared them.
 * The spare base's whole run R44 failed its island fault, whose command
-  started the flow in the sign-off's copy; after the fix that fault
-  passed in a run of the faults alone, not in a whole run.
-* ECO 2's hand-off views were built, checked and tried (`make
-  eco2-handoff`, 5 min 14 s): the abstract trial passed, every port's model
-  was within 12 ps of flat timing at SS and FF (worst 11.11 ps, hold of
-  ahb_hwdata[26] at SS, 0.89 ps to spare), and both trials failed on their
-  spoiled views. The spare base's views were not built beyond its abstract,
-  which equals release 1.2's (`make spares-handoff` was not run).
+  started the flow in the sign-off's copy; after the fix the fault passed
+  in whole runs R48 and R49.
+* The model trials of the grade's layouts pass with little to spare: hold
+  of ahb_hwdata[26] at SS is 11.12 ps (spare base, R51) and 11.11 ps (ECO
+  2) more pessimistic in the model than in flat timing, against the
+  trial's 12 ps.
 * The equivalence checker found no relation between the registers when
   proving ECO 2's netlist straight from the RTL; the check is two proofs
   through the synthesised reference (tools/README.rst, section ECO 2), and
@@ -292,17 +290,32 @@ the two equivalence proofs and their spoiled copy. The spare base's flow
 stands in CI for the grade's, whose scripts it runs too, so that CI stays
 near half an hour (.ci/run); `make signoff` rebuilds the grade. Left out of
 CI, for their time: the whole sign-offs and the hand-off views, which
-`make signoff` runs. On a clean clone of commit `3b12416` with an empty
-build folder and an empty HOME, eight threads, beside ECO 2's sign-off,
-`.ci/run` ran every step up to ECO 2's equivalence in 41 min, and stopped
-there: the synthesised reference was not a prerequisite (R47). With that
-fixed (commit `6caeb4c`), the two remaining targets passed in the same
-build in 4 min 29 s. CI therefore takes about 45 minutes, over the half
-hour it aims at; the whole of `.ci/run` was not run again on `6caeb4c`.
+`make signoff` runs. The layout gates of release 1.1 and of the spare base
+run two at a time, each within four threads. On a clean clone of commit
+`f429753` with an empty build folder and an empty HOME, eight threads, at
+the lowest priority beside a sign-off run, `.ci/run` passed in 29 min 31 s
+(R50).
 `build/` may be a link to a scratch folder.
 
 The implementation plan, the interface specification, the integration
 notes and the design review are in `doc/`.
+
+## Release 1.4
+
+Release 1.4 is the code of commit `61ab483`, signed off by run R49: `make
+signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit beside the
+locked files, with an empty build folder. It rebuilt release 1.1, ECO 1,
+the grade, the spare base and ECO 2, built and tried every layout's
+hand-off views, and gave SIGNOFF PASS for all five at the release bars
+(release 1.1: 30 passed, 13 of 13 faults; ECO 1: 31 passed, 3 of 3;
+grade 1600: 30 passed, 3 of 3; spare base: 30 passed, 4 of 4; ECO 2: 31
+passed, 3 of 3, frozen 9 of 9; record 21 of 21 and the lock passing for
+each) in 2 h 39 min, with every own check passing (`runs/r13_release14.rst`).
+The record run R48 on commit `f429753` passed the first four and left
+`runs/signoff.csv` unchanged; ECO 2's run in it stopped on a missing
+prerequisite, fixed in `61ab483`, so ECO 2's recorded figures are R46's, on
+the same final DEF, which R49 compared. CI passed on `f429753` in 29 min
+31 s (R50).
 
 ## Release 1.3
 
