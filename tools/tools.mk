@@ -205,3 +205,17 @@ define CHECK_NETLIST_EQUIVALENCE
 	  "log_file: 'eqcheck.log'" > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml$(if $(4),; status=$$?; test $$status -eq 1 -o $$status -eq 2)
 endef
+
+# Two-lane derivative: its patched copy synthesised by the same script
+# against the functional constraints, which its source folder holds under
+# the script's name for them
+L2_SOURCE_DIR ?= build/l2/src
+L2_SYNTH_DIR ?= build/l2/synth
+L2_SYNTH_NETLIST := $(L2_SYNTH_DIR)/vavau_doa.v
+
+$(L2_SYNTH_NETLIST): $(L2_SOURCE_DIR)/patched
+	@mkdir -p $(L2_SYNTH_DIR)
+	@echo "synthesis of the two-lane vavau_doa into $(L2_SYNTH_DIR)"
+	@$(SYNTH_EXE) $(L2_SOURCE_DIR)/tools/synth.tcl $(L2_SYNTH_DIR) > $(L2_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(L2_SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-04[02]|PROOF-001" $(L2_SYNTH_DIR)/synth.log
