@@ -264,6 +264,9 @@ include eco/eco2/eco2.mk
 include eco/eco2/stages.mk
 include eco/eco2/bench.mk
 
+# Two-lane derivative: its patched copy, bench and layout
+include l2/l2.mk
+
 # Continuous integration: the function checks of release 1.1, of ECO 1, of
 # speed grade 1600 and of ECO 2, the planted faults of the separation and
 # guard tests, the flow at full size to GDS, the early constraint check on

@@ -158,11 +158,13 @@ s_axis_det_tready is low
 * at a detection boundary while the core copy of CTRL.RUN is clear,
 * while both staging entries hold detections,
 * for the fourth beat of a detection, until the engine will start that
-  detection within 32 cycles.
+  detection within 32 cycles (64 on the two-lane derivative).
 
 The first three beats of a detection are accepted whenever a staging entry
 is free. A source that offers one beat every 136 cycles is therefore served
-at one detection every 544 cycles.
+at one detection every 544 cycles. On the two-lane derivative a source that
+offers one beat every 272 cycles is served at one detection every 1,088
+cycles.
 
 Result output
 -------------
@@ -257,7 +259,13 @@ in the guard.
 The latency of a detection is counted in clk_core cycles from the cycle in
 which its last beat is transferred to the cycle in which its result beat is
 transferred. With m_axis_res_tready high it is at most 1,100 cycles. A
-saturated input stream gives one result every 544 cycles or fewer.
+saturated input stream gives one result every 544 cycles or fewer. On the
+two-lane derivative the bounds are 2,200 and 1,088 cycles. Its results are
+those of the other builds for every detection that is taken and completed,
+since each lane keeps the lower pair index on a tie and the lanes are
+compared lower lane first. Only the timing differs: which detections a
+reset, a cleared RUN or a THRESHOLD write in flight meets depends on the
+schedule.
 
 Registers
 ---------
@@ -291,7 +299,8 @@ are ignored.
    * - 0x000C
      - CORE_RESET
      - read
-     - [0] CORE_IN_RESET
+     - [0] CORE_IN_RESET; [7:4] LANE_COUNT (two-lane derivative, see below);
+       [31:8] and [3:1] unused
    * - 0x1000 + 8 w
      - MANIFOLD_LOW
      - write, needs the core
@@ -324,6 +333,35 @@ writes. Software tells them apart by reading THRESHOLD after ahb_hresetn
 and before its first write of THRESHOLD: bit 22 reads 1 on grade 1600 from
 release 1.4 and 0 on the others. A write of THRESHOLD that leaves bit 22 at
 0 gives every grade the same results.
+
+The two-lane derivative (release 1.5) differs from the other builds in
+CORE_RESET[7:4], LANE_COUNT, which is read-only and reads 2, the number of
+pair lanes. Every other build reads these bits as 0, as unused bits. Read
+the field as the lane count L, with 0 standing for L = 4:
+
+.. list-table:: LANE_COUNT
+   :header-rows: 1
+
+   * - CORE_RESET[7:4]
+     - build
+     - detection interval, at most
+     - latency, at most
+   * - 0
+     - grade 1475 and grade 1600, every release
+     - 544 cycles
+     - 1,100 cycles
+   * - 2
+     - two-lane derivative, from release 1.5
+     - 1,088 cycles
+     - 2,200 cycles
+
+CORE_RESET needs no help from the core, so LANE_COUNT reads 2 in every
+state of the block: after either reset, while the core is in reset, and in
+the first access after either reset ends. A read of CORE_RESET on the
+derivative therefore returns 0x0000_0021 while the core is in reset and
+0x0000_0020 otherwise. Its THRESHOLD is that of grade 1600 from release 1.4
+(bit 22 is SAT_GUARD and reads 1 after ahb_hresetn), so THRESHOLD alone
+does not tell the derivative from grade 1600.
 
 Responses
 ~~~~~~~~~
