@@ -39,6 +39,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and again by leaf clock group once the clock tree stands"
 
+# ECO 2's guard tests and the lane-count tests, two more sets of runs of
+# the same bench, which takes twelve runs at most. They count for coverage
+# and mutants; make l2-bench-faults runs the lane-count tests on the RTL,
+# on ECO 2's RTL and on planted faults of the field.
+[[extra_bench]]
+top = "vavau_doa_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/l2/bench/tb/vavau_doa_tb_pkg.sv", "build/l2/bench/tb/vavau_doa_protocol.sv", "build/l2/bench/tb/vavau_doa_tb.sv"]
+plusargs = ["+test=sat_guard_reset", "+test=sat_guard_results", "+test=sat_guard_window", "+test=sat_guard_mix", "+test=sat_guard_core_reset", "+test=sat_guard_ahb_reset"]
+
+[[extra_bench]]
+top = "vavau_doa_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/l2/bench/tb/vavau_doa_tb_pkg.sv", "build/l2/bench/tb/vavau_doa_protocol.sv", "build/l2/bench/tb/vavau_doa_tb.sv"]
+plusargs = ["+test=lane_count_reset", "+test=lane_count_core_reset", "+test=lane_count_ahb_reset", "+test=lane_count_in_reset"]
+
 # Power over the saturated part of the workload run
 [power]
 workload = "test=workload"
@@ -97,3 +111,22 @@ scheme = "qualified"
 from = ["u_config.u_core.status_valid", "u_config.u_core.table_accepted", "u_config.u_core.status_snapshot"]
 to = ["u_config.u_ahb.bridge_okay", "u_config.u_ahb.ahb_hrdata"]
 reason = "the acceptance flag and the status snapshot are held in clk_core from the acknowledge toggle until the next request"
+
+# Outline, frozen from the first synthesis: core 176.04 x 120.96 um at 66%
+# starting utilisation, die 180.36 x 125.28 um (plan, section Two-lane
+# derivative, Synthesis and outline)
+[[goal]]
+figure = "die_area_um2"
+min = 22595
+max = 22596
+
+# Power and cell area, from release 1.2's sign-off figures by unit and by
+# macro (run R53), 3% over the estimate at L = 2 (plan, section Two-lane
+# derivative, Power and cell-area goals)
+[[goal]]
+figure = "power_mw"
+max = 115
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7080
