@@ -81,6 +81,10 @@ proc plan_geometry {} {
   # Lane columns between the west column and the decision strip, each wide
   # enough for tapped rows beside its banks; the decision strip gives way
   set lane_x0 $west_x1
+  if {[llength [plan_insts *u_lane*u_pair_bank_*]] > 2 * $lanes} {
+    dict set ::plan lane_x0 $lane_x0
+    return [plan_facing_lanes]
+  }
   set lane_x1 [expr {$core_x1 - $::env(DECISION_WIDTH)}]
   set least_pitch [expr {$bank_w + $::env(MIN_TAPPED_ROW) + 2 * $::env(MACRO_ROWS_HALO_X) + $site}]
   set lane_pitch [expr {max(($lane_x1 - $lane_x0) / $lanes, $least_pitch)}]
@@ -127,6 +131,44 @@ proc plan_geometry {} {
   return $::plan
 }
 
+# Lay out lane columns whose four banks stand as facing pairs in the south
+# and north rows: banks 0 and 1 east in R0, banks 2 and 3 west in MY, so
+# that every bank's pins face the lane's own channel. Each column is two
+# banks and the channel, and the decision strip takes the rest of the core.
+proc plan_facing_lanes {} {
+  dict with ::plan {}
+  set pair_spacing $::env(MACRO_PAIR_SPACING)
+  set strap_pitch $::env(M8_STRAP_PITCH)
+  set north_y [expr {$core_y1 - $bank_h}]
+  set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+  set buffer_master [[lindex [plan_insts *u_beam_buffer_0*] 0] getMaster]
+  set buffer_pitch [expr {ceil($buffer_h / $strap_pitch) * $strap_pitch}]
+  set buffer_y0 [plan_snap_track [expr {$middle_y - $buffer_pitch / 2.0}] $buffer_master]
+
+  # Keep the wide-metal spacing of M4 from the macro west of each column
+  set x $lane_x0
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set west_x [plan_snap_site [expr {$x + $pair_spacing}] up]
+    set east_x [plan_snap_site [expr {$west_x + $bank_w + $::env(LANE_CHANNEL)}] up]
+    dict set ::plan column_$lane [list $x [expr {$east_x + $bank_w}]]
+    set x [expr {$east_x + $bank_w}]
+    dict set ::plan bank_${lane}_0 [list $east_x $core_y0 R0]
+    dict set ::plan bank_${lane}_1 [list $east_x $north_y R0]
+    dict set ::plan bank_${lane}_2 [list $west_x $core_y0 MY]
+    dict set ::plan bank_${lane}_3 [list $west_x $north_y MY]
+
+    # Stack the beam buffers on the spine under the west banks, their pins
+    # in line with the banks' pins
+    set buffer_x [plan_snap_site [expr {$west_x + $bank_w - $buffer_w}] down]
+    dict set ::plan buffer_${lane}_0 [list $buffer_x $buffer_y0 MY]
+    dict set ::plan buffer_${lane}_1 [list $buffer_x [expr {$buffer_y0 + $buffer_pitch}] MY]
+  }
+  if {$core_x1 - $x < $::env(DECISION_WIDTH)} {
+    error [format "the decision strip is %.3f um wide, under %s um" [expr {$core_x1 - $x}] $::env(DECISION_WIDTH)]
+  }
+  return $::plan
+}
+
 # Snap a y coordinate down so that the macro's M4 pins sit on M4 tracks
 proc plan_snap_track {y master} {
   set layer [[[ord::get_db] getTech] findLayer M4]
@@ -147,8 +189,10 @@ proc plan_snap_track {y master} {
 proc plan_north_gaps {} {
   dict with ::plan {}
   set banks {}
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    lappend banks [lindex [dict get $::plan bank_${lane}_1] 0]
+  dict for {key place} $::plan {
+    if {[regexp {^bank_[0-9]+_[0-9]+$} $key] && abs([lindex $place 1] + $bank_h - $core_y1) < 1e-6} {
+      lappend banks [lindex $place 0]
+    }
   }
   set gaps {}
   set x $core_x0

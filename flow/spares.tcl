@@ -286,16 +286,26 @@ proc spare_core_near {centre island} {
 set wanted [list hclk spare_in_hclk [spare_mean [list [list $hx0 $hy0] [list $hx1 $hy1]]] \
   bridge_core [list spare_core_near [spare_mean $core_half]] [spare_mean $core_half] \
   decision [list spare_core_near [spare_mean $decision]] [spare_mean $decision]]
+
+# Try points eastwards from the region's centre, then northwards and
+# southwards, since a narrow region holds few islands along one row
 foreach {region test centre} $wanted {
-  set offset 0
+  lassign $centre cx cy
+  set step [expr {2 * $island_width}]
+  set points {}
+  for {set k 0} {$k <= 10} {incr k} {
+    lappend points [list [expr {$cx + $k * $step}] $cy]
+  }
+  for {set k 1} {$k <= 10} {incr k} {
+    lappend points [list $cx [expr {$cy + $k * $step}]] [list $cx [expr {$cy - $k * $step}]]
+  }
   while {[spare_count $test] * $flops_per_island < [dict get $least_flops $region]} {
-    lassign $centre cx cy
-    set spot [spare_spot [expr {$cx + $offset}] $cy $reach]
-    incr offset [expr {2 * $island_width}]
+    if {[llength $points] == 0} {
+      error "no spot for the spare flops of the $region region"
+    }
+    set points [lassign $points point]
+    set spot [spare_spot {*}$point $reach]
     if {$spot eq "" || $spot in $islands || ![{*}$test $spot]} {
-      if {$offset > 20 * $island_width} {
-        error "no spot for the spare flops of the $region region"
-      }
       continue
     }
     puts "Spares: island added for the spare flops of the $region region"

@@ -28,7 +28,8 @@ proc verdict {ok name detail} {
 # reads them (a speed grade's settings include release 1.1's)
 proc read_settings {path} {
   set file [open $path]
-  set lines [split [read $file] "\n"]
+  # Join continued lines, as make does, so that a list keeps every entry
+  set lines [split [regsub -all {\\\n\s*} [read $file] " "] "\n"]
   close $file
   foreach line $lines {
     if {[regexp {^include\s+\$\(FLOW_DIR\)/(\S+)\s*$} $line -> name]} {
@@ -87,7 +88,15 @@ if {$stage eq "floorplan"} {
 } else {
   puts "NOTE utilisation: $detail after placement and repair"
 }
-verdict [expr {[llength $macros] == 18}] macro_count "[llength $macros] macros"
+# Two manifold macros and eight pair banks, and two beam buffers a lane
+set macro_lanes {}
+foreach inst $macros {
+  if {[regexp {g_lane[^0-9]*([0-9]+)} [$inst getName] -> lane] && $lane ni $macro_lanes} {
+    lappend macro_lanes $lane
+  }
+}
+set expected_macros [expr {10 + 2 * [llength $macro_lanes]}]
+verdict [expr {[llength $macros] == $expected_macros}] macro_count "[llength $macros] macros, $expected_macros for [llength $macro_lanes] lanes"
 
 # Check macro orientation, grid and edges
 proc signal_pin_box {master} {
@@ -113,10 +122,13 @@ foreach inst $macros {
     $name [um [$box xMin]] [um [$box yMin]] $on_site $on_track]
   verdict [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] \
     inside_core $name
-  if {[string match *u_pair_bank_0* $name] || [string match *u_manifold_* $name]} {
+  # Even banks stand in the south row, odd ones in the north row
+  set bank_index -1
+  regexp {u_pair_bank_([0-9]+)} $name -> bank_index
+  if {($bank_index >= 0 && $bank_index % 2 == 0) || [string match *u_manifold_* $name]} {
     verdict [expr {[$box yMin] == [$core yMin]}] flush_south $name
   }
-  if {[string match *u_pair_bank_1* $name]} {
+  if {$bank_index >= 0 && $bank_index % 2 == 1} {
     verdict [expr {[$box yMax] == [$core yMax]}] flush_north $name
   }
 }
@@ -162,9 +174,9 @@ foreach lane [lsort -integer [dict keys $lanes]] {
       lappend buffers $inst
     }
   }
-  set bank_box [[lindex $banks 0] getBBox]
-  verdict [expr {[$bank_box xMin] >= $previous - $site}] lane_order "lane $lane from x [format %.3f [um [$bank_box xMin]]]"
-  set previous [expr {[$bank_box xMin] - $site}]
+  set lane_x0 [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] xMin}]]
+  verdict [expr {$lane_x0 >= $previous - $site}] lane_order "lane $lane from x [format %.3f [um $lane_x0]]"
+  set previous [expr {$lane_x0 - $site}]
 
   # Find the side on which the lane's own cells lie
   set sum 0.0
@@ -186,12 +198,19 @@ foreach lane [lsort -integer [dict keys $lanes]] {
         [$inst getName] [expr {$pins_west ? "west" : "east"}] [um $logic_x]]
     }
   }
+  # The middle band lies between the south row's top and the north row's bottom
+  set south_top [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] yMax}]]
+  set north_bottom [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] yMin}]]
   foreach buffer $buffers {
     set box [$buffer getBBox]
-    set south_top [[[lindex $banks 0] getBBox] yMax]
-    set north_bottom [[[lindex $banks end] getBBox] yMin]
-    set in_band [expr {[$box yMin] >= min($south_top, $north_bottom) && [$box yMax] <= max($south_top, $north_bottom)}]
-    set in_column [expr {[$box xMin] < [$bank_box xMax] && [$box xMax] > [$bank_box xMin]}]
+    set in_band [expr {[$box yMin] >= $south_top && [$box yMax] <= $north_bottom}]
+    set in_column 0
+    foreach bank $banks {
+      set bank_box [$bank getBBox]
+      if {[$box xMin] < [$bank_box xMax] && [$box xMax] > [$bank_box xMin]} {
+        set in_column 1
+      }
+    }
     verdict [expr {$in_band && $in_column}] beam_buffer_band "[$buffer getName] in the middle band under its banks"
   }
 }

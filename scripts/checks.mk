@@ -72,13 +72,16 @@ check-scan-shift: $(DFT_BUILD)/scan_netlist.v $(DFT_BUILD)/chains.f $(DFT_BUILD)
 	  "-f $(DFT_BUILD)/chains.f" > $(DFT_BUILD)/scan.f
 	$(call SIMULATE,$(DFT_BUILD)/scan.f,vavau_doa_scan_tb,1)
 
-# Run the RTL in four states through both resets and a short exchange
-$(DFT_BUILD)/reset.f: design.json
+# Run the RTL in four states through both resets and a short exchange. A
+# derivative with another lane count names its own copy of the bench.
+DFT_RESET_TB ?= tb/vavau_doa_reset_tb.sv
+
+$(DFT_BUILD)/reset.f: design.json $(DFT_RESET_TB)
 	@mkdir -p $(DFT_BUILD)
 	printf '%s\n' tb/models/asap7_clock_gate.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv \
-	  $(DFT_RTL) tb/vavau_doa_reset_tb.sv > $@
+	  $(DFT_RTL) $(DFT_RESET_TB) > $@
 
-check-reset: $(DFT_BUILD)/reset.f tb/vavau_doa_reset_tb.sv
+check-reset: $(DFT_BUILD)/reset.f $(DFT_RESET_TB)
 	$(call SIMULATE,$(DFT_BUILD)/reset.f,vavau_doa_reset_tb,1)
 
 # Starting utilisation of the floorplan, from the DEF that the floorplan
