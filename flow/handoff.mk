@@ -17,10 +17,13 @@ HANDOFF_CHECKS := $(HANDOFF)/check_lef.log $(foreach corner,$(HANDOFF_CORNERS),$
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	ls -l $(HANDOFF_VIEWS) | awk '{printf "%12d  %s\n", $$5, $$NF}'
 
-# Check that the abstract has every port on its edge and both supply pins
+# Check that the abstract has every port on its edge and both supply pins,
+# and, given HANDOFF_OUTLINE (width and height in um), the die's size
+HANDOFF_OUTLINE ?=
 $(HANDOFF)/check_lef.log: $(HANDOFF)/vavau_doa.lef $(HANDOFF)/vavau_doa.v flow/handoff_check_lef.tcl
 	HANDOFF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef HANDOFF_LEF=$(HANDOFF)/vavau_doa.lef \
-	  HANDOFF_NETLIST=$(HANDOFF)/vavau_doa.v openroad -no_init -exit flow/handoff_check_lef.tcl > $@.run
+	  HANDOFF_NETLIST=$(HANDOFF)/vavau_doa.v HANDOFF_OUTLINE='$(HANDOFF_OUTLINE)' \
+	  openroad -no_init -exit flow/handoff_check_lef.tcl > $@.run
 	grep '^handoff:' $@.run
 	mv $@.run $@
 

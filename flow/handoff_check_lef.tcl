@@ -9,6 +9,16 @@ set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 puts [format "handoff: abstract of %.2f x %.2f um" $width $height]
 
+# Hold the abstract to the die of its layout, where that is given
+set faults 0
+if {[info exists ::env(HANDOFF_OUTLINE)] && $::env(HANDOFF_OUTLINE) ne ""} {
+  lassign $::env(HANDOFF_OUTLINE) die_width die_height
+  if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+    puts [format "handoff: FAULT outline %.3f x %.3f um, expected %.3f x %.3f um" $width $height $die_width $die_height]
+    incr faults
+  }
+}
+
 # List the signal ports of the netlist, one a bit
 set netlist [open $::env(HANDOFF_NETLIST)]
 set ports {}
@@ -40,7 +50,6 @@ proc expected_edge {name} {
 }
 
 # Find the edge that each pin touches, and its layers
-set faults 0
 set edges {west 0 east 0 north 0 south 0}
 set supplies {}
 foreach mterm [$master getMTerms] {

@@ -14,9 +14,11 @@ that its output reaches through further hold buffers:
   mixed      more than one of these
 
 and is also counted by its first load (another hold buffer or an endpoint).
-The count is held to HOLD_BUFFER_MAX when that is given. Prints a table and
-one verdict line; fails on a missing or unparsed DEF, a design with no
-buffers at all, or a hold buffer whose output net is not found.
+The count is held to HOLD_BUFFER_MAX when that is given, either a number of
+buffers or a share of the placed standard cells such as 7% (fill, decap,
+tap cells and macros not counted). Prints a table and one verdict line;
+fails on a missing or unparsed DEF, a design with no buffers at all, or a
+hold buffer whose output net is not found.
 
   count_hold_buffers.py FINAL.def [HOLD_BUFFER_MAX]
 """
@@ -66,8 +68,15 @@ def main():
     if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     path = sys.argv[1]
-    limit = int(sys.argv[2]) if len(sys.argv) == 3 else None
     masters, connections = read_def(path)
+    limit = None
+    if len(sys.argv) == 3 and sys.argv[2].endswith('%'):
+        placed = [m for m in masters.values() if not re.match(r'^(FILLER|DECAP|TAPCELL|fakeram)', m)]
+        share = float(sys.argv[2][:-1])
+        limit = int(share * len(placed) / 100)
+        print(f'Placed standard cells: {len(placed)}, so {sys.argv[2]} allows {limit} hold buffers')
+    elif len(sys.argv) == 3:
+        limit = int(sys.argv[2])
     if not any(re.match(r'^(BUF|HB)', m) for m in masters.values()):
         fail(f'{path} holds no buffer at all')
     holds = {name for name, master in masters.items() if is_hold_buffer(name, master)}
