@@ -267,23 +267,34 @@ include eco/eco2/bench.mk
 # Two-lane derivative: its patched copy, bench and layout
 include l2/l2.mk
 include l2/bench.mk
+include l2/handoff.mk
 
 # Continuous integration: the function checks of release 1.1, of ECO 1, of
 # speed grade 1600 and of ECO 2, the planted faults of the separation and
 # guard tests, the flow at full size to GDS, the early constraint check on
 # the placed DEF, the layout gates, ECO 1's stages with their route gate and
 # equivalence, the spare base's flow to GDS and ECO 2's stages on it, each
-# with its route gate and equivalence. The layout gates run two at a time:
-# each takes one or four threads, and their order-only inputs are built
-# before, so that the pair stays within eight threads and starts no flow.
+# with its route gate and equivalence; and the two-lane derivative's
+# function checks, lane-count tests, flow to GDS, early check and layout
+# gates. The layout gates run two at a time: each takes one or four
+# threads, and their order-only inputs are built before, so that the pair
+# stays within eight threads and starts no flow.
+#
+# The derivative takes its pin order from release 1.1's layout, so it
+# starts once release 1.1's flow has ended, and then runs beside the rest
+# on CI_L2_CORES threads of its own: both chains together stay within the
+# machine's cores, and CI within about half an hour. Its flow gives the same
+# layout at any thread count (R56).
 SIGNOFF_CONFIG := signoff/vavau_doa.toml
 ECO_SIGNOFF_CONFIG := signoff/vavau_doa_eco1.toml
 GRADE_SIGNOFF_CONFIG := signoff/vavau_doa_1600.toml
 SPARES_SIGNOFF_CONFIG := signoff/vavau_doa_1600_spares.toml
 ECO2_SIGNOFF_CONFIG := signoff/vavau_doa_1600_eco2.toml
+L2_SIGNOFF_CONFIG := signoff/vavau_doa_l2.toml
 CI_BUILD := build/ci
+CI_L2_CORES ?= 6
 
-.PHONY: ci signoff bumps
+.PHONY: ci ci-block ci-l2 signoff signoff-layouts bumps
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_BUILD)/function
@@ -292,13 +303,16 @@ ci:
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/eco_function
 	$(MAKE) --no-print-directory eco-bench-faults
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/grade_function
+	$(MAKE) --no-print-directory eco2-source l2-source l2-bench
 	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory -j4 -Oline ci-block ci-l2
+
+ci-block:
 	$(MAKE) --no-print-directory -j2 -Oline check-floorplan check-floorplan-fails check-route check-route-fails \
 	  equivalence equivalence-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def -j $(NUM_CORES) --out $(CI_BUILD)/early
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco-check-route eco-equivalence
-	$(MAKE) --no-print-directory eco2-source
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/eco2_function
 	$(MAKE) --no-print-directory eco2-bench-faults
 	$(MAKE) --no-print-directory spares
@@ -307,21 +321,45 @@ ci:
 	$(MAKE) --no-print-directory eco2
 	$(MAKE) --no-print-directory eco2-check-route eco2-equivalence eco2-equivalence-fails
 
-# Whole sign-off of release 1.1, ECO 1, speed grade 1600, its spare base
-# and ECO 2, from the netlist to GDS, each followed by its own target
-# checks; all run to the end so that every miss is reported. SIGNOFF_FLAGS
-# passes --record or --release; a release run also builds the hand-off
-# views of every layout and their trials first, since its faults spoil and
-# try them.
-SIGNOFF_FLAGS ?=
-RELEASE_RUN = $(filter --release,$(SIGNOFF_FLAGS))
-SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds $(ECO_WORK)/final.gds $(GRADE_WORK)/final.gds $(SPARES_WORK)/final.gds \
-  $(ECO2_WORK)/final.gds $(ECO2_SRC)/patched $(ECO2_SYNTH_NETLIST) $(HANDOFF)/vavau_doa.lef \
-  $(if $(RELEASE_RUN),$(HANDOFF_VIEWS) $(HANDOFF_TRIAL)/top.v $(HANDOFF_TRIAL)/flat_ss.tsv)
+ci-l2:
+	signoff run $(L2_SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out $(CI_BUILD)/l2_function
+	$(MAKE) --no-print-directory l2-bench-faults
+	$(MAKE) --no-print-directory l2 NUM_CORES=$(CI_L2_CORES)
+	signoff run $(L2_SIGNOFF_CONFIG) --early $(L2_WORK)/3_place.def -j $(CI_L2_CORES) --out $(CI_BUILD)/l2_early
+	$(MAKE) --no-print-directory l2-check-floorplan l2-check-floorplan-fails l2-check-floorplan-straps-fail \
+	  l2-check-floorplan-island-fail l2-check-route l2-equivalence
 
-signoff: $(SIGNOFF_NEEDS)
-	$(MAKE) --no-print-directory $(if $(RELEASE_RUN),eco-handoff grade-handoff spares-handoff eco2-handoff,eco-lefs grade-lefs \
-	  spares-lefs eco2-lefs)
+# Whole sign-off of release 1.1, ECO 1, speed grade 1600, its spare base,
+# ECO 2 and the two-lane derivative, from the netlist to GDS, each followed
+# by its own target checks; all run to the end so that every miss is
+# reported. SIGNOFF_FLAGS passes --record or --release; a release run also
+# builds the hand-off views of every layout and their trials first, since
+# its faults spoil and try them.
+#
+# The layouts are built first. Release 1.1's comes alone, since every other
+# starts from it; ECO 1's stages, the grade, the spare base and the
+# derivative are independent of each other and build two at a time on
+# SIDE_CORES threads each, then ECO 2's stages on the spare base. The
+# sign-off runs follow one at a time.
+SIGNOFF_FLAGS ?=
+SIDE_CORES ?= 7
+RELEASE_RUN = $(filter --release,$(SIGNOFF_FLAGS))
+SIGNOFF_SOURCES = $(ECO_SRC)/patched $(GRADE_SYNTH_NETLIST) $(ECO2_SRC)/patched $(ECO2_SYNTH_NETLIST) \
+  $(L2_SYNTH_NETLIST) $(L2_BENCH)/patched
+SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds $(ECO_WORK)/final.gds $(GRADE_WORK)/final.gds $(SPARES_WORK)/final.gds \
+  $(ECO2_WORK)/final.gds $(L2_WORK)/final.gds $(ECO2_SRC)/patched $(ECO2_SYNTH_NETLIST) $(L2_BENCH)/patched \
+  $(HANDOFF)/vavau_doa.lef $(if $(RELEASE_RUN),$(HANDOFF_VIEWS) $(HANDOFF_TRIAL)/top.v $(HANDOFF_TRIAL)/flat_ss.tsv)
+
+signoff-layouts:
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/final.gds $(SIGNOFF_SOURCES)
+	$(MAKE) --no-print-directory -j2 -Oline NUM_CORES=$(SIDE_CORES) $(ECO_WORK)/final.gds $(GRADE_WORK)/final.gds \
+	  $(SPARES_WORK)/final.gds $(L2_WORK)/final.gds
+	$(MAKE) --no-print-directory $(ECO2_WORK)/final.gds
+
+signoff: signoff-layouts
+	$(MAKE) --no-print-directory $(SIGNOFF_NEEDS)
+	$(MAKE) --no-print-directory $(if $(RELEASE_RUN),eco-handoff grade-handoff spares-handoff eco2-handoff l2-handoff,eco-lefs \
+	  grade-lefs spares-lefs eco2-lefs l2-lefs)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-route check-floorplan || status=1; \
@@ -335,4 +373,7 @@ signoff: $(SIGNOFF_NEEDS)
 	  spares-check-floorplan-island-fail spares-check-floorplan-straps-fail || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco2-checks eco2-check-route eco2-check-lef eco2-check-floorplan || status=1; \
+	signoff run $(L2_SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory l2-checks l2-check-route l2-check-lef l2-check-floorplan \
+	  l2-check-floorplan-island-fail l2-check-floorplan-straps-fail || status=1; \
 	exit $$status

@@ -3,7 +3,7 @@
 # cell-area goals. The RTL is ECO 2's doubly patched copy with the
 # derivative's patch, and the bench is ECO 2's with the derivative's bench
 # patch.
-include = ["signoff/vavau_doa_l2.limits.toml"]
+include = ["signoff/vavau_doa_l2.limits.toml", "signoff/vavau_doa_l2.bumps.toml"]
 name = "vavau_doa_l2"
 design = "l2/design.json"
 
@@ -130,3 +130,37 @@ max = 115
 [[goal]]
 figure = "cell_area_um2"
 max = 7080
+
+# Own checks of the derivative: its abstract against its die, and the spare
+# reach on its final layout
+[[fault]]
+name = "l2_abstract_widened"
+build = "sh scripts/faults/widen_abstract.sh build/l2/handoff/vavau_doa.lef"
+command = "make l2-check-lef"
+says = "FAULT outline"
+needs = ["build/l2/handoff/vavau_doa.lef", "build/l2/handoff/vavau_doa.v"]
+
+[[fault]]
+name = "l2_island_removed"
+build = "python3 scripts/faults/remove_island.py build/l2/flow/final.def build/l2/flow/final.def"
+command = "make l2-check-final"
+says = "FAIL spare_reach"
+needs = ["build/l2/flow/final.def"]
+
+# Hand-off trials of the derivative's views, at a release: the views are
+# built before the sign-off
+[[fault]]
+name = "l2_abstract_trial_pin_moved"
+build = "sh scripts/faults/move_pin.sh build/l2/handoff/vavau_doa.lef"
+command = "make l2-handoff-trial-abstract"
+says = "FAULT pin s_axis_det_tvalid"
+needs = ["build/l2/handoff/vavau_doa.lef"]
+release = true
+
+[[fault]]
+name = "l2_model_arc_scaled"
+build = "sh scripts/faults/scale_arc.sh build/l2/handoff/vavau_doa_ss.lib"
+command = "make l2-handoff-trial-ss"
+says = "FAULT m_axis_res_tvalid"
+needs = ["build/l2/handoff/vavau_doa_ss.lib", "build/l2/handoff/trial/top.v", "build/l2/handoff/trial/flat_ss.tsv", "build/l2/flow/corner_libs.env"]
+release = true
