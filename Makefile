@@ -268,6 +268,7 @@ include eco/eco2/bench.mk
 include l2/l2.mk
 include l2/bench.mk
 include l2/handoff.mk
+include l2/regions.mk
 
 # Continuous integration: the function checks of release 1.1, of ECO 1, of
 # speed grade 1600 and of ECO 2, the planted faults of the separation and
