@@ -21,7 +21,10 @@ REPORTS := $(FLOW_BUILD)/reports/asap7/vavau_doa/base
 # The platform overwrites DONT_USE_CELLS of the design settings.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs its stages one at a time, also under a parallel
+# make of several layouts: its rules for a stage's files are not safe to
+# run side by side (CI stopped on 2_1_floorplan.sdc, R56)
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(NUM_CORES) \

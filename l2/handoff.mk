@@ -23,19 +23,19 @@ l2-handoff-trial-abstract l2-handoff-trial-ss: l2-handoff-trial-%:
 
 # The abstract against the derivative's die, netlist and pin edges
 l2-check-lef: | $(L2_HANDOFF)/vavau_doa.lef
-	rm -f $(L2_HANDOFF)/check_lef.log
-	$(MAKE) --no-print-directory $(L2_HANDOFF)/check_lef.log $(L2_HANDOFF_VARS) -o $(L2_HANDOFF)/vavau_doa.lef \
-	  -o $(L2_HANDOFF)/vavau_doa.v
+	@mkdir -p $(L2_BUILD)/lef_check
+	HANDOFF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef HANDOFF_LEF=$(L2_HANDOFF)/vavau_doa.lef \
+	  HANDOFF_NETLIST=$(L2_HANDOFF)/vavau_doa.v HANDOFF_OUTLINE='$(L2_DIE)' \
+	  openroad -no_init -exit flow/handoff_check_lef.tcl > $(L2_BUILD)/lef_check/abstract.log; \
+	  status=$$?; grep '^handoff:' $(L2_BUILD)/lef_check/abstract.log; exit $$status
 
 # Show that it fails on an abstract one site wider than the die
 l2-check-lef-fails: | $(L2_HANDOFF)/vavau_doa.lef
-	@mkdir -p $(L2_BUILD)/lef_check
-	sh scripts/faults/widen_abstract.sh $(L2_HANDOFF)/vavau_doa.lef $(L2_BUILD)/lef_check/vavau_doa.lef
-	cp $(L2_HANDOFF)/vavau_doa.v $(L2_BUILD)/lef_check/vavau_doa.v
-	rm -f $(L2_BUILD)/lef_check/check_lef.log
-	! $(MAKE) --no-print-directory $(L2_BUILD)/lef_check/check_lef.log $(L2_HANDOFF_VARS) HANDOFF=$(L2_BUILD)/lef_check \
-	  -o $(L2_BUILD)/lef_check/vavau_doa.lef -o $(L2_BUILD)/lef_check/vavau_doa.v
-	grep '^handoff: FAULT outline' $(L2_BUILD)/lef_check/check_lef.log.run
+	@mkdir -p $(L2_BUILD)/lef_check/widened
+	sh scripts/faults/widen_abstract.sh $(L2_HANDOFF)/vavau_doa.lef $(L2_BUILD)/lef_check/widened/vavau_doa.lef
+	cp $(L2_HANDOFF)/vavau_doa.v $(L2_BUILD)/lef_check/widened/vavau_doa.v
+	! $(MAKE) --no-print-directory l2-check-lef L2_HANDOFF=$(L2_BUILD)/lef_check/widened > $(L2_BUILD)/lef_check/widened.log 2>&1
+	grep '^handoff: FAULT outline' $(L2_BUILD)/lef_check/widened.log
 	@echo "l2-check-lef-fails: the check rejected the abstract one site wider than the die"
 
 endif
