@@ -350,3 +350,82 @@ are in the run records (Vavau-DOA runs, R37 onwards).
      - ECO 2's frozen check (base layers, placement, clock tree, pins,
        outline, M8 and M9) and its nets_rerouted figure against the changed
        nets; its hold slack at SS and FF in both modes
+
+Two-lane derivative
+-------------------
+
+Findings on the plan's section Two-lane derivative, each with the case
+that shows it, the fix that the plan took, and the run or test that covers
+it. The schedule, the bank ownership, the macro area and the core area
+were found sound. The runs are in the run records (Vavau-DOA runs, R52
+onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - With lane columns of two banks and a 10 um channel (43.4 um) in a
+       172 x 121 um core, each column holds four banks, two beam buffers
+       and a whole lane (about 1,520 um2 of cells), 86% filled against 71%
+       for a lane column of release 1.2, while the east strip with only the
+       decision is about 20% filled. The metric pipelines and the running
+       best would sit in the densest region, and the channel is narrower
+       than the 16.76 um that two facing banks' pins get in the manifold
+       couple.
+     - medium
+     - Regions sized from what they hold: a lane channel of about 18 um
+       (columns about 52 um), an east strip of about 20 um, about 175 um of
+       core width.
+     - the outline's derivation (implementation plan, section Two-lane
+       derivative); placement density and global-route congestion by
+       region at the first placement; the floorplan check on the
+       derivative's geometry
+   * - DR-27
+     - Timed cases do not keep their L = 4 results. A core reset 5,000
+       cycles after the first beat of a saturated stream finds about 8
+       results delivered at L = 4 and about 3 at L = 2, and RUN cleared or
+       T, S or G written in flight change in the same way.
+     - medium
+     - Cases whose outcome depends on when an event meets the traffic are
+       judged at L = 2 by the bench's own rule from the cycles that it
+       observes, never by results recorded at L = 4. The bench's changes
+       are listed in the plan.
+     - the derivative's bench at L = 2: each reset alone in mid-traffic,
+       RUN cleared in flight, (T, S, G) written in flight
+   * - DR-28
+     - The derivative reads THRESHOLD[22] as 1 after reset, exactly as
+       grade 1600 from release 1.4, so software that tells the parts apart
+       by that bit takes it for grade 1600 and expects 340 ns a detection,
+       where the derivative takes up to 738 ns.
+     - medium
+     - The derivative's RTL patch adds the read-only field
+       CORE_RESET[7:4] = 2 (LANE_COUNT), which reads without the core.
+       Every earlier build reads 0 there, taken as four lanes, and the
+       integration notes give the decode.
+     - the derivative's lane-count runs (after reset, after each reset
+       alone, with the core in reset, and in the first access after each
+       reset ends), seen to fail on ECO 2's RTL and on three planted
+       faults; the released benches' full-word reads of CORE_RESET
+   * - DR-29
+     - The configuration's cells fill about 15 x 15 um, where a 25 um grid
+       has one point, so the grid alone gives one island and two hclk spare
+       flops against the 12 needed in the AHB half of the bridge.
+     - low
+     - Islands are added beyond the grid to meet the least flop counts by
+       region, as in the spare base, and counted in the cell area.
+     - the floorplan check's spare count by kind and region on the
+       derivative, with its removed-island fault
+   * - DR-30
+     - "8% of the placed cells" misstates release 1.1's hold-buffer cap:
+       5,600 is 7.0% of release 1.0's 79,945 placed cells, and 8% would
+       allow about 450 more buffers at 45,000 cells.
+     - low
+     - At most 7% of the derivative's placed cells, about 3,150 at 45,000.
+     - the hold-buffer count on the derivative's layout against 7% of its
+       placed cells

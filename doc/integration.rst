@@ -659,6 +659,123 @@ on the chains (six of 1,380 and two of 1,379 flops, from 1,367 and 1,366),
 so a tester's shift patterns for release 1.3's grade do not fit release
 1.4; patterns must come from release 1.4's netlist.
 
+Two-lane derivative (release 1.5)
+---------------------------------
+
+The two-lane derivative is the block with two pair lanes instead of four,
+for SoCs whose radar frame holds at most 60,000 cells. It has release
+1.4's function (T, MIN_SEPARATION and SAT_GUARD), clk_core at 678 ps and
+the block's constraints (flow/vavau_doa.sdc and flow/vavau_doa_shift.sdc),
+in a smaller outline of its own. ``make l2-handoff`` builds its views into
+``build/l2/handoff/`` by the rules above and tries them; the model trials
+found every port within 12 ps of flat timing, the worst 10.63 ps (hold of
+ahb_haddr[11] at SS) and 5.94 ps at FF (run R58).
+
+It does not drop into the block's hole: its outline, pin positions and
+supply straps are its own. The pins stay on the block's edges in the
+block's order along each edge, so the SoC's routing to it keeps its
+topology.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size or place
+   * - die
+     - 180.36 x 125.28 um (22,596 um\ :sup:`2`), aspect 1.440
+   * - core
+     - 176.04 x 120.96 um, 2.16 um inside the die
+   * - detection stream, s_axis_det_*
+     - 163 pins on the west edge, M4, y = 46.14 to 121.12 um
+   * - results, m_axis_res_*
+     - 162 pins on the east edge, M4, y = 45.18 to 80.12 um
+   * - AHB-Lite port and ahb_hresetn
+     - 91 pins on the north edge, M5, x = 3.18 to 50.89 um
+   * - rst_core_n, hclk
+     - north edge, M5, x = 16.28 and 51.42 um
+   * - clk_core
+     - north edge, M5, x = 83.15 um
+   * - scan_en, scan_in, scan_out
+     - 17 pins on the north edge, M5, x = 70.14 to 86.17 um
+
+The supply grid follows the block's rules: M9 straps 1.6 um wide and 5.4
+um apart across the core, joined from the top's bumps. The drop analysis
+fed it from 16 um bumps 50 um apart on each rail, VDD at x = 16.66, 65.26,
+113.86 and 162.46 um and VSS at x = 40.96, 89.56 and 138.16 um, both at y
+= 12.64, 62.64 and 112.64 um (signoff/vavau_doa_l2.bumps.toml).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - grade 1600 from release 1.4
+     - two-lane derivative
+   * - lanes, macros
+     - 4 lanes; 10 fakeram_256x64, 8 fakeram7_64x28
+     - 2 lanes; 10 fakeram_256x64, 4 fakeram7_64x28
+   * - clk_core
+     - 625 ps
+     - 678 ps
+   * - detection interval, bound and bench workload
+     - at most 544 cycles (340 ns); 523 cycles (327 ns)
+     - at most 1,088 cycles (738 ns); 1,034 cycles (701 ns)
+   * - latency, bound and bench workload
+     - at most 1,100 cycles; 1,078 cycles
+     - at most 2,200 cycles; 2,124 cycles (1.44 us)
+   * - detections a second at the bound
+     - 2.94 million
+     - 1.36 million
+   * - detections in a 50 ms frame at the bound
+     - 147,000
+     - 67,780, so a frame of 60,000 cells fits
+   * - power at TT on the workload
+     - 162.23 mW
+     - 110.86 mW (run R59)
+   * - supply current at TT (0.7 V), from that power
+     - 231.8 mA
+     - 158.4 mA
+   * - static drop with the bumps above
+     - 2.68% (18.7 mV)
+     - 1.93% (13.5 mV) on the worse rail
+   * - THRESHOLD after ahb_hresetn
+     - 0x0040_0000
+     - 0x0040_0000
+   * - CORE_RESET, core running
+     - 0x0000_0000
+     - 0x0000_0020
+
+Software tells the derivative from the grades by CORE_RESET[7:4],
+LANE_COUNT, which reads 2 on the derivative and 0 on every other build
+(interface specification, section Registers). THRESHOLD reads the same on
+the derivative and on grade 1600 from release 1.4, so a driver that tells
+the parts apart by THRESHOLD[22] alone takes the derivative for grade 1600.
+Decode the field before THRESHOLD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORE_RESET[7:4]
+     - THRESHOLD[22] after ahb_hresetn
+     - part
+   * - 2
+     - 1
+     - two-lane derivative, release 1.5
+   * - 0
+     - 1
+     - grade 1600 from release 1.4
+   * - 0
+     - 0
+     - grade 1475 (release 1.2) or grade 1600 of release 1.3
+
+CORE_RESET reads without the core, so the field can be read at any time,
+also with the core in reset. A driver must pace its detections for the
+derivative's interval; back-pressure on s_axis_det_tready covers a faster
+source, but the frame then takes twice as long.
+
+The derivative's spare islands (42, with 84 flops on the chains) stand
+ready for a later metal-only change. Its chains are eight of 925 and 924
+flops, so its shift patterns are its own.
+
 Not tried
 ---------
 

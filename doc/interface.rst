@@ -24,7 +24,8 @@ Ports
      - 1
      -
      - north
-     - engine clock, 678 ps (grade 1475) or 625 ps (grade 1600)
+     - engine clock, 678 ps (grade 1475 and the two-lane derivative) or 625
+       ps (grade 1600)
    * - hclk
      - in
      - 1

@@ -139,7 +139,8 @@ Size and schedule
 -----------------
 
 The lane count L sets the size. The design is built with L = 4 (parameter
-``LANES``), and the RTL also elaborates at L = 2.
+``LANES``), and the two-lane derivative of release 1.5 with L = 2 (section
+Two-lane derivative).
 
 .. list-table::
    :header-rows: 1
@@ -786,8 +787,8 @@ Main figures and margins
 Synthesis gives 66,721 cells at L = 4, 10,910 of them registers, and the
 flow ended with 79,945 standard cells after scan, the clock tree and timing
 repair in the first pass, so L = 4 comes nearest the planned 80,000. With
-the hold repair of release 1.1 the flow ends with 70,817 (run R21). Two lanes would give
-about 40,000 cells.
+the hold repair of release 1.1 the flow ends with 70,817 (run R21). Two
+lanes gave 42,885 cells at synthesis and 46,892 placed (runs R52 and R54).
 
 RTL freeze
 ----------
@@ -1615,3 +1616,571 @@ check run on both layouts, and the equivalence of each final netlist with
 its RTL. One ``make signoff`` signs off release 1.1, ECO 1, the grade, the
 spare base and ECO 2; at the release bars it gave SIGNOFF PASS for all five
 on a clean build (Vavau-DOA runs, R49).
+
+Two-lane derivative (release 1.5)
+---------------------------------
+
+The two-lane derivative is a second product of the block for SoCs whose
+radar frame holds at most 60,000 cells. It is the block with L = 2, the
+other lane count that the specification accepts, laid out by the full flow
+in its own smaller outline, with its own macro set of 14 SRAMs. Its function
+is release 1.4's (T, MIN_SEPARATION and SAT_GUARD) with one read-only field
+added, and clk_core is the specification's 678 ps at SS. Every target of
+the specification holds as it stands. Release 1.1, ECO 1, grade 1600, the
+spare base and ECO 2 stay buildable and signed off as they are. The runs
+are R52 onwards (Vavau-DOA runs).
+
+Source
+~~~~~~
+
+The derivative's RTL is ECO 2's doubly patched copy (ECO 1, then ECO 2)
+with the derivative's own patch, l2/rtl.patch, applied by ``make
+l2-source`` into build/l2/src. The patch sets the top's ``LANES`` to 2 and
+adds the read-only field LANE_COUNT in CORE_RESET[7:4], which reads the lane
+count, 2 (DR-28). CORE_RESET is read in hclk without the core, so the field
+reads 2 in every state of the block. Every earlier build reads these bits
+as 0, as unused bits, and software takes 0 as four lanes (Vavau-DOA
+interface specification, section Registers). rtl/, the ECO patches and tb/
+are not changed.
+
+For a detection that is taken and completed, the results at L = 2 are those
+of L = 4: every lane keeps the lower pair index on a tie, and the lanes are
+compared lower lane first, so the model and the static cases serve
+unchanged. At L = 2 the scan's single MAC alternates between two
+accumulators, each lane owns four pair banks (lane l owns banks 4l to 4l+3)
+and reads them one at a time as its 1,008 pairs pass, and the decision
+compares two lanes in one level.
+
+Schedule at L = 2
+~~~~~~~~~~~~~~~~~
+
+The schedule follows from section Size and schedule with L = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - L = 2
+     - derivation
+   * - scan issue cycles
+     - 1,024
+     - 64 beams x 16 channels on one MAC
+   * - sweep issue cycles
+     - 1,010
+     - 1,008 pairs and two start-up reads
+   * - interval, planned
+     - about 1,040
+     - the scan with its pipeline, plus the hand-over
+   * - interval, required
+     - at most 1,088
+     - 2,176 / L
+   * - fourth-beat window
+     - 64 cycles
+     - 128 / L
+   * - paced source
+     - one beat every 272 cycles
+     - 1,088 / 4
+   * - latency, planned
+     - about 2,070, at most about 2,134
+     - input, scan, sweep, their pipelines and the decision, plus the
+       window
+   * - latency bound
+     - 2,200
+     - 4,400 / L
+   * - detection time at the bound
+     - 738 ns
+     - 1,088 x 678 ps
+   * - detections in a 50 ms frame at the bound
+     - 67,780
+     - the specification's frame of at most 60,000 cells fits
+
+Synthesis and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative's copy by the block's script at 678
+ps (run R52) gave 42,885 cells, 7,309 of them registers, and 6,057 um2 of
+standard cells, against the plan's estimate of about 41,000 cells (62% of
+release 1.0's 66,721). The scan swap adds 0.073 um2 to each register, so the
+standard cells after scan insertion are 6,590 um2, against the plan's
+estimate of 6,300 um2. Release 1.0's shares (lanes 60%, scan 16.7%) put too
+little in the units that L = 2 keeps whole: the input stage, the decision
+and the configuration are the same size at either lane count, and the
+scan's tracker and broadcast stay when one MAC goes.
+
+The outline is sized by the block's rule: cells after scan insertion,
+spares included, plus macros, at 66% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - standard cells after scan insertion
+     - 6,590 um2
+   * - spares, estimate
+     - 80 um2 (about 40 islands of 16 cells, 2.0 um2 each, as in the spare
+       base)
+   * - macros
+     - 10 x fakeram_256x64 (16.72 x 42.0 um) and 4 x fakeram7_64x28 (14.63
+       x 6.0 um), 7,374 um2
+   * - core at 66%
+     - (6,590 + 80 + 7,374) / 0.66 = 21,280 um2
+   * - core
+     - 176.04 x 120.96 um (3,260 sites by 448 rows), 21,294 um2, 65.95%
+       at the start
+   * - die
+     - 180.36 x 125.28 um (22,595 um2), 2.16 um outside the core, aspect
+       1.440
+
+The width comes from what the regions hold (DR-26). The manifold couple and
+its channel take 50.18 um (two 16.72 um macros and the block's 16.74 um
+channel). Each lane column holds two facing banks and a channel of 18 um
+between them, 51.44 um, so that the pins of two facing banks get the
+manifold couple's escape. The east strip takes the rest, 23.0 um, for the
+decision and its FIFO (about 840 um2 of cells). That is 176.04 um, and the
+height follows from the area. A lane column then holds four banks, two beam
+buffers and a whole lane (about 1,650 um2 of cells after scan) in 6,222
+um2, 74% filled, against 71% for a lane column of release 1.2, and the east
+strip is about 30% filled. The outline is frozen at these figures, is held
+as a goal on die_area_um2 in the derivative's sign-off configuration, and is
+never enlarged to buy timing or routing.
+
+Power and cell-area goals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The goals are derived from release 1.2's figures before the first routed
+layout (run R53, release 1.2's sign-off power report by instance).
+Its sign-off power on the workload at 678 ps was 149.46 mW, of which
+98.80 mW in the macros. A macro's figure is the clock pin's internal power
+of its Liberty view, paid every cycle whatever the accesses (4.12 mW for a
+fakeram_256x64 and 4.10 mW for a fakeram7_64x28), plus the specification's
+analysis power (2.0 and 0.6 mW). The macros therefore scale with their
+count, not with their accesses. The standard cells' 50.67 mW is split by
+unit below. A cell takes the unit of its instance name, and an unnamed
+cell the unit of the loads that its output drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.2 (R53)
+     - L = 2
+     - rule
+   * - fakeram_256x64
+     - 10 x 6.12 = 61.18 mW
+     - 61.18 mW
+     - same count
+   * - fakeram7_64x28
+     - 8 x 4.70 = 37.62 mW
+     - 18.81 mW
+     - 4 of 8
+   * - lanes
+     - 25.34 mW (6.13 to 6.58 each)
+     - 12.67 mW
+     - 2 of 4, each busy the same share of its cycles
+   * - scan MACs and accumulators
+     - 7.82 mW
+     - 3.91 mW
+     - 1 of 2
+   * - rest of the scan
+     - 1.53 mW
+     - 1.53 mW
+     - same
+   * - input stage, decision, configuration, other
+     - 5.59 mW
+     - 5.59 mW
+     - same, though the input stage and the decision see half the rate
+   * - clock tree
+     - 10.39 mW
+     - 7.02 mW
+     - by sinks, 7,390 flops (spares included) against 10,934
+   * - spares
+     -
+     - 0.8 mW
+     - the spare base's increase at 678 ps, for about 80 flops
+   * - total
+     - 149.46 mW
+     - 111.5 mW
+     -
+
+Cell area follows the same way from release 1.2's 10,538.5 um2: the lanes
+3,044 of 6,089 um2, the scan's MACs 663 of 1,327 um2, the rest of the scan,
+the input stage, the decision, the configuration and other cells as they
+are (2,995 um2), the clock tree 86 of 128 um2, and 80 um2 of spares, 6,870
+um2 in all. The goals allow 3% over these estimates: power at most 115 mW
+and cell area at most 7,080 um2. They come from release 1.2's figures
+alone and were committed within a minute after the derivative's first
+detailed route had ended, before any of its routed figures were read; its
+global-route cell area (6,988 um2, run R54) had been read by then. They are
+not loosened afterwards.
+
+Bench at L = 2
+~~~~~~~~~~~~~~
+
+The derivative's bench is ECO 2's doubly patched bench with the
+derivative's bench patch, l2/tb.patch, applied by ``make l2-bench`` into
+build/l2/bench. Every run of ECO 2's bench is kept: the twelve of the
+design file, the four separation runs and the six guard runs. The model and
+the cases are ECO 2's, unchanged. The patch changes only what L sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - L = 4
+     - L = 2
+     - reason
+   * - REQUIRED_INTERVAL
+     - 544
+     - 1,088
+     - interval bound, 2,176 / L
+   * - LATENCY_BOUND
+     - 1,100
+     - 2,200
+     - latency bound, 4,400 / L
+   * - PACE_CYCLES (paced run)
+     - 136
+     - 272
+     - a beat every quarter of the bound
+   * - full-word reads of CORE_RESET in reset (runs core_reset and
+       status_poll)
+     - 0x0000_0001
+     - 0x0000_0021
+     - LANE_COUNT reads 2
+   * - the run's watchdog
+     - 400 us
+     - 800 us
+     - separation_sweep takes 500 us at L = 2
+   * - drain limits, per detection
+     - 800, 1,200 and 700 cycles, and 4,000 more
+     - doubled
+     - each detection takes twice the cycles
+   * - other cycle limits of the waits for drain, results and beats
+     - as written
+     - doubled, but for the 200,000-cycle limit of the one-beat
+       detections
+     - the same
+   * - backpressure run: result stall, random stalls, cycle cap
+     - 6,000; 700 + 800 and 200 + 600; 400,000
+     - 12,000; 1,400 + 1,600 and 400 + 1,200; 800,000
+     - the block fills its buffers at half the rate
+   * - run_toggle: wait for the detection in progress
+     - 1,500 cycles
+     - 3,000 cycles
+     - a detection takes twice as long
+   * - drains after an AHB reset (six places)
+     - 3,000 and 6,000 cycles
+     - 6,000 and 12,000 cycles
+     - the same
+   * - four-state reset check: tables cleared by hierarchy
+     - four lanes of two banks
+     - two lanes of four banks
+     - the derivative's banks
+   * - lane-count runs
+     -
+     - lane_count_reset, lane_count_core_reset, lane_count_ahb_reset,
+       lane_count_in_reset
+     - DR-28
+
+The 64-cycle crossing of an update, the 120-cycle restart, the windows of
+the THRESHOLD runs (placed from the measured latency) and the STATUS poll
+limits do not depend on L and stay. The bench has no constant for the
+fourth-beat window at either lane count: the window is covered only
+through the latency bound and the paced interval.
+
+The timed cases were already judged by the bench's own rule from the
+cycles that it observes (DR-27): a detection whose last beat was taken
+before a core reset may go without a result, a result may use the old or
+new THRESHOLD only inside 64 cycles of the write's end, and no detection
+may start more than 64 cycles after RUN is cleared. The cases hold only the
+model's results, which do not depend on timing, so no result recorded at
+L = 4 enters. The counts differ and the rule holds at both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - detections abandoned at L = 4
+     - at L = 2
+   * - core_reset
+     - 7
+     - 5
+   * - separation_resets
+     - 3
+     - 2
+   * - sat_guard_reset
+     - 6
+     - 4
+   * - sat_guard_core_reset
+     - 7
+     - 6
+
+Every run was simulated at L = 2 (run R57), side by side with the first
+layout rather than before it. With ECO 2's bench unchanged, 10 of the 12 runs failed, all on the bench's L = 4
+numbers: the latency bound (results came 2,124 cycles after the last
+beat), the interval bound, the two full-word reads of CORE_RESET, and,
+once those were changed, the drain limits (workload, limits, paced), the
+stall of the backpressure run and the watchdog of separation_sweep. No run
+showed a fault of the RTL at L = 2, so the derivative's RTL patch holds
+only the lane count and the field. With the patch every run passes: the
+workload gives 1,034 cycles a detection and a longest latency of 2,124
+cycles, the paced source 1,088 cycles.
+
+The lane-count runs were written from the interface specification by an
+author who had not read the RTL patch. They read the field after start-up
+and after each reset, in every hclk cycle around a core reset alone in
+mid-traffic and across a minimum-length pulse, in the first access after an
+AHB reset alone (in mid-traffic, in a read burst, and idle), and through a
+3 us core reset with an AHB reset inside it. ``make l2-bench-faults`` runs
+them on the derivative's RTL, where all pass, on ECO 2's RTL, where the
+field reads 0 and all fail, and on three planted faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - lane_count_reset
+     - lane_count_core_reset
+     - lane_count_ahb_reset
+     - lane_count_in_reset
+   * - none
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ECO 2's RTL
+     - caught
+     - caught
+     - caught
+     - caught
+   * - field reads 0
+     - caught
+     - caught
+     - caught
+     - caught
+   * - field reads 4
+     - caught
+     - caught
+     - caught
+     - caught
+   * - field lost in a core reset
+     - caught
+     - caught
+     - passes, the run never resets the core
+     - caught
+
+On the released builds two runs read CORE_RESET bits [7:4] and expect 0:
+core_reset ("CORE_RESET in reset") and status_poll ("CORE_RESET during a
+long reset"), both with the core in reset, in release 1.1's bench and in
+the ECO copies. Every other read of CORE_RESET checks bit 0 alone.
+
+Mutants
+~~~~~~~
+
+The derivative's sign-off draws its own mutants. Three of 30 survive the
+bench, and none can be shown at the ports within the interface
+specification:
+
+* u_decision.step[2] stuck at 1 is equivalent at L = 2. STEPS is 4, and
+  with bit 2 forced the count reads 5, 6, 7, 4 where it reads 1, 2, 3, 4,
+  so the load and the hold fall in the same cycles. step is read only by
+  the load, the hold test and the increment, all gated by busy, and its
+  reset value (read as 4) is never read before the next take. At L = 4
+  (STEPS = 5) the mutant would load early.
+* Bit 2 of weight[7:0] x D stuck at 0 in lane 0's metric is equivalent.
+  Only the sum's bits above 8 are kept, and the other two terms of the sum
+  have 0x80 and 0x00 in their low byte, so the carry into bit 8 is bit 7 of
+  the product's low byte alone. Bits 0 to 6 never reach the metric. A
+  proof of the sum with and without the mutant passes for each of bits 0
+  to 6 and fails for bits 7 and 8.
+* The lost reset of the core half's table-request synchroniser is release
+  1.1's survivor of the same name (Vavau-DOA runs, R8, section Mutants),
+  unobservable while both resets are held for at least four hclk cycles.
+
+Floorplan
+~~~~~~~~~
+
+The derivative's settings are flow/config_l2.mk, which includes release
+1.1's, and its flow runs into build/l2/flow (``make l2``). The block's
+scripts serve it, changed only where the new geometry calls for it, and
+release 1.1, the grade and the spare base rebuild to the same final DEFs
+(run R55).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - south-west corner
+     - the manifold couple, u_manifold_0 (MY) and u_manifold_1 (R0), pins
+       facing across a 16.76 um channel, as in the block
+   * - west column, above the manifold
+     - input stage at the west edge, beam scan beside it, configuration
+       in the north-west
+   * - two lane columns, lane 0 west
+     - each lane's four banks as facing pairs flush with the south and
+       north core edges: banks 2 and 3 on the west side in MY, banks 0 and
+       1 on the east side in R0, the even banks south and the odd ones
+       north, all four with their pins on the lane's own 18 um channel;
+       lane 0's east banks and lane 1's west banks stand back to back
+   * - middle band, 35 um between the bank rows
+     - each lane's two beam buffers stacked on the spine under its west
+       bank (y = 59.38 and 65.86 um), pins in line with the bank pins, and
+       the lane's datapath
+   * - east strip, 22.8 um
+     - decision and descriptor FIFO, next to the result pins
+
+flow/plan.tcl lays a lane out as facing pairs whenever its bank query finds
+four banks, and as the block's single column of two banks otherwise. The
+lane columns are 51.55 and 51.48 um wide and the manifold couple 50.20 um.
+
+Pins stay on the specification's edges in the block's order along each
+edge: flow/pins_order.tcl takes each edge's order, layers and shapes from
+release 1.1's final layout and spreads each group evenly over its stretch
+of the new edge, so that the SoC's routing to the derivative keeps its
+topology (west 163, east 162 and north 111 pins). clk_core stands at x =
+83.15 um, in lane 0's north channel, 4% of the width from the middle.
+
+The supply grid keeps the block's M8 pitch of 2.16 um, chosen again for
+this core: a 0.5 um strap lies wholly over a 6 um beam buffer at least
+floor(5.5 / 2.16) = 2 times at any offset, so two straps of each net cross
+every macro wherever it stands, and the core, 56 pitches tall, meets the
+south and north bank rows alike. Each beam buffer has three VDD and two VSS
+straps over it. The floorplan check counts them, and fails on a beam buffer
+shifted out from under the grid.
+
+Clock tree
+~~~~~~~~~~
+
+The regions are found by the block's queries from the placed macros, for
+two lane columns: each lane's south banks (0 and 2), beam buffers and
+north banks (1 and 3) get a tap, the manifold couple one, and each lane and
+the scan enter at their clock gate. At SS the clk_core sinks arrive from
+220.9 to 229.0 ps (late) and from 205.3 to 219.2 ps (early) on the routed
+layout, a skew of 8.1 and 13.9 ps, and hclk's within 3.6 ps; insertion is
+229.0 ps, against 339 ps (half the period). At FF the spreads are 12.0 and
+14.1 ps.
+
+Scan
+~~~~
+
+Eight chains of 925 and 924 flops (7,393 scan flops with the spares' 84,
+and the one lock-up latch), balanced within one flop and stitched again
+by leaf clock group once the tree stands.
+
+Spares
+~~~~~~
+
+The derivative carries spares from its first layout by the spare base's
+rule. flow/spares.tcl places islands on a 25 um grid over the standard-cell
+area and adds islands beyond the grid where a region lacks flops (DR-29).
+The hclk registers of the derivative stand in a strip 23.6 um wide and 70
+um tall, and the search for extra islands, which went east only, found no
+place for them in the first placement. The search now tries points north
+and south of the region's centre after the eastward ones, whose order is
+unchanged, so the spare base keeps its islands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+   * - islands
+     - 42: 33 on the grid, 3 for reach, 3 for hclk flops, 2 by the
+       bridge's core half, 1 by the decision
+   * - spare flops
+     - 84: 12 hclk in the AHB half of the bridge, 8 clk_core by its core
+       half, 7 by the decision (least 12, 6 and 6)
+   * - reach
+     - every standard cell within 23.45 um of an island (at most 25 um)
+
+The floorplan check counts the spares by kind and region, compares each
+island's mix, measures the reach, and fails with an island removed (50.33
+um).
+
+Hold margin
+~~~~~~~~~~~
+
+The repair's hold margin is derived again from the derivative's own
+correlation (run R55): per endpoint at FF, sign-off's slack less the
+global-route estimate that the last hold repair reads. Every endpoint that
+the estimate put under 15 ps (584 of them) ended at +11.1 ps or more at
+sign-off. The least sign-off slack, +9.2 ps, is on
+u_config.u_ahb.low_half[19], which the estimate put at 16.5 ps and the
+final extraction at 10.75 ps. The final stage's extraction lies at most 6.5
+ps above sign-off's. The margin therefore stays at the block's 11 ps, and
+the routed hold repair's floor at 8 ps, above the largest difference.
+
+Closure
+~~~~~~~
+
+The first full pass met every target (run R54), so the derivative needed
+no closing pass. Its worst setup paths at placement (-44.6 ps at SS with
+ideal clocks) lay in lane 0's metric pipeline, which the placer spread
+across both lane channels, and in the decision's products; the repair
+after the tree cleared them, as it does on the block, whose lanes drift
+east in the same way. The paths that L = 2 makes new end with room to
+spare on the routed layout: the lanes' four-bank read select at +219.1 ps
+setup and +24.2 ps hold, the bank read at +347.5 ps, the accumulators at
++80.4 ps and the single MAC's accumulator select at +48.2 ps. The routed
+stage swapped 64 clock cells and put 3 hold buffers on the last endpoints
+under 8 ps. The whole flow takes 3 min 13 s on eight threads and gives the
+same final DEF at any thread count.
+
+.. list-table:: Flow's final report, ps, worst slack (TNS 0 in every group)
+   :header-rows: 1
+
+   * - mode, group
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - func, clk_core
+     - +37.1
+     - +26.3
+     - +178.9
+     - +12.3
+   * - func, hclk
+     - +895.0
+     - +26.5
+     - +1,066.9
+     - +10.7
+   * - func, scan_accumulator
+     - +80.4
+     - +40.1
+     - +332.7
+     - +14.6
+   * - func, lane_running_best
+     - +108.5
+     - +38.2
+     - +349.3
+     - +13.6
+   * - shift, clk_core
+     - +4,745.8
+     - +26.3
+     - +4,870.2
+     - +12.4
+   * - shift, hclk
+     - +4,926.7
+     - +26.5
+     - +4,942.4
+     - +10.7
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/vavau_doa_l2.toml (vavau_doa_l2) includes the derivative's locked
+limits and its own bumps (signoff/vavau_doa_l2.bumps.toml, written by ``make
+l2-bumps``), names the derivative's RTL and bench (l2/design.json), and
+holds the outline, power and cell-area goals. Its modes, crossings,
+exceptions and allowances are release 1.1's, since the derivative's
+configuration unit and bridge are the block's. Its extra runs are ECO 2's
+six guard runs and the four lane-count runs. Its own faults spoil the
+abstract (one site wider than the die), remove a spare island, and, at a
+release, spoil the views that the trials read. Release 1.1's own checks,
+the route gate and the floorplan check with its three faults run on the
+derivative's layout (``make l2-checks l2-check-route l2-check-floorplan``),
+with the hold-buffer count held to 7% of the placed cells (DR-30) and the
+utilisation to the area goal, (7,080 + 7,374) / 21,294 = 67.9%. One ``make
+signoff`` signs off release 1.1, ECO 1, the grade, the spare base, ECO 2 and
+the derivative.

@@ -476,3 +476,75 @@ on this machine with eight threads for the layout and four for synthesis.
      -
      - every port's model within 12 ps, worst 11.12 ps
      - r13_release14.rst
+   * - R52
+     - synthesis of the two-lane derivative at 678 ps
+     - -12 (estimate)
+     -
+     -
+     -
+     -
+     - 42,885 cells, 6,057 um2 of standard cells (6,590 after scan)
+     - r14_derivative.rst
+   * - R53
+     - release 1.2's sign-off power rebuilt in a clean clone, by unit and by macro, for the derivative's goals
+     -
+     -
+     -
+     -
+     -
+     - 149.46 mW, 98.80 in the macros
+     - r14_derivative.rst
+   * - R54
+     - the derivative's first pass to GDS in its frozen outline
+     - +37.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 46,892 cells, 6,988.2 um2, 67.45%
+     - r14_derivative.rst
+   * - R55
+     - release 1.1, the grade and the spare base rebuilt after the shared scripts changed; the derivative's correlation with sign-off
+     - +44.6 (derivative, sign-off)
+     - 0
+     - +9.2 (derivative, sign-off)
+     - 0
+     - 0
+     - three final DEFs as recorded
+     - r14_derivative.rst
+   * - R56
+     - CI with the derivative on a clean clone of ``e4894fa``: passed in 24 min 49 s (the attempt on ``04dd426`` stopped in the derivative's floorplan)
+     - +37.1 (derivative's flow)
+     - 0
+     - +10.7 (derivative's flow)
+     - 0
+     - 0
+     - derivative's final DEF as in R54 on six threads
+     - r14_derivative.rst
+   * - R57
+     - the derivative's bench at L = 2, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - 1,034 cycles a detection, latency 2,124; mutants 27 of 30
+     - r14_derivative.rst
+   * - R58
+     - the derivative's hand-off views built, checked and tried
+     -
+     -
+     -
+     -
+     -
+     - every port's model within 12 ps, worst 10.63 ps
+     - r14_derivative.rst
+   * - R59
+     - whole sign-off of the derivative's layout: 28 passed, its abstract fault and the record failed
+     - +44.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6,988.2 um2, 110.86 mW
+     - r14_derivative.rst

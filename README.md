@@ -11,15 +11,17 @@ the pair fit beats the single angle by the threshold T and, from release
 saturated, unless THRESHOLD.SAT_GUARD is cleared. Tables, T, the separation
 and the guard are loaded over AHB-Lite. It is delivered as one flat ASAP7
 hard macro with 18 SRAM macros, in two speed grades: clk_core at 1.475 GHz
-(678 ps) at the SS corner, and at 1.6 GHz (625 ps).
+(678 ps) at the SS corner, and at 1.6 GHz (625 ps). From release 1.5 a
+two-lane derivative with 14 SRAM macros, in its own smaller outline, serves
+SoCs whose radar frame holds at most 60,000 cells.
 
-![Routed layout of ECO 2 on the spare base of grade 1600, run R43: spare islands in blue, the 19 spares that ECO 2 uses in red](runs/layout_eco2.png)
+![Routed layout of the two-lane derivative, run R54: the manifold couple in the south-west, each lane's four banks as facing pairs in its column, the decision in the east strip](runs/layout_l2.png)
 
-## Grades
+## Products
 
 Two speed grades of the same block stand in this tree, with one outline,
 one pin plan, one supply grid and one abstract, so that an SoC can place
-either in the same hole:
+either in the same hole, and a two-lane derivative in an outline of its own:
 
 | grade | clk_core at SS | function | sign-off configuration | layout | release |
 |---|---|---|---|---|---|
@@ -27,14 +29,57 @@ either in the same hole:
 | 1600 | 625 ps, 1.6 GHz | T and MIN_SEPARATION | `signoff/vavau_doa_1600.toml` | its own full flow from ECO 1's RTL, `build/g1600/` | 1.3 |
 | 1600, spare base | 625 ps, 1.6 GHz | release 1.3's | `signoff/vavau_doa_1600_spares.toml` | the grade's flow with 50 spare islands, `build/spares/` | base layers of 1.4 |
 | 1600 with ECO 2 | 625 ps, 1.6 GHz | T, MIN_SEPARATION and SAT_GUARD | `signoff/vavau_doa_1600_eco2.toml` | ECO 2 in metal on the spare base, `build/eco2/` | 1.4 |
+| two-lane derivative | 678 ps, 1.475 GHz | release 1.4's, and the read-only CORE_RESET[7:4] LANE_COUNT = 2; at most 1,088 cycles a detection | `signoff/vavau_doa_l2.toml` | its own full flow in a 180.36 x 125.28 um die, with spares, `build/l2/` | 1.5 |
 
-Software tells the grades apart by reading THRESHOLD after ahb_hresetn: bit
-22 reads 1 on grade 1600 from release 1.4 and 0 on the others (interface
-specification, section Registers). Release 1.1 (`signoff/vavau_doa.toml`,
+Software tells the parts apart by reading CORE_RESET[7:4], which reads 2 on
+the two-lane derivative and 0 on every other build, and then THRESHOLD
+after ahb_hresetn: bit 22 reads 1 on grade 1600 from release 1.4 and on the
+derivative, and 0 on the others (interface specification, section
+Registers; integration notes, section Two-lane derivative). Release 1.1 (`signoff/vavau_doa.toml`,
 `build/flow/`) stays buildable and signed off beside them, and its routed
 database is where ECO 1 starts.
 
 ## Status
+
+Release 1.5 adds the two-lane derivative (plan, section Two-lane
+derivative): the block with L = 2, release 1.4's function and a read-only
+lane-count field, laid out by the full flow in its own outline, frozen from
+its first synthesis. The first pass met every target, and the sign-off of
+its layout (R59) passed every check but the record, which needs the
+derivative's first recorded run. Release 1.1, ECO 1, the grade, the spare
+base and ECO 2 are unchanged, and release 1.1's, the grade's and the spare
+base's layouts rebuilt to the same final DEFs (R55). The run records are in
+`runs/` (Vavau-DOA runs, R52 onwards), the sign-off's figures in
+`runs/signoff.csv`.
+
+| target | specification, limit or goal | two-lane derivative (R54 layout, R59 sign-off) | run or test |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at the release bars | R59: 28 passed, goals 8 of 8; faults 1 of 2 and record not run (see below) | R59 |
+| clock | 678 ps at SS | setup +44.6 ps at SS, +179.7 ps at FF (functional); +4.74 ns shift; TNS 0 | R59 |
+| hold | met at SS and FF in both modes | +9.2 ps at FF, +26.5 ps at SS (both modes) | R59 |
+| throughput | at most 1,088 cycles a detection (2,176 / L) | 1,034 cycles on the workload; 1,088 with the paced source | bench workload, paced |
+| latency | at most 2,200 cycles (4,400 / L) | 2,124 cycles | bench workload |
+| outline | 66% starting utilisation, aspect 1.3 to 1.6, frozen at the first synthesis (goal on die_area_um2) | die 180.36 x 125.28 um, 22,596 um2, aspect 1.440; core 176.04 x 120.96 um, 65.95% at the start | R52, goal |
+| power | at most 115 mW at TT on the workload (goal) | 110.86 mW (estimate 111.5) | R53, R59 |
+| cell area | at most 7,080 um2 (goal) | 6,988.2 um2 | R59 |
+| cells | at most 90,000 (limit) | 42,871 synthesised (plan 41,000), 46,892 placed (plan 45,000) | R52, R54 |
+| SLVT share | at most 25% of cells | 14.70% (6,893 of 46,892) | own check |
+| hold buffers | at most 7% of the placed cells (3,282) | 1,511 | own check |
+| clock skew | at most 30 ps | 8.1 ps late and 13.9 ps early at SS, 12.0 and 14.1 ps at FF | own check |
+| insertion delay | at most 339 ps at SS | 229.0 ps clk_core, 225.0 ps hclk | own check |
+| static IR drop | at most 3% per rail | 1.93% (13.5 mV) on the worse rail | R59 |
+| utilisation | the area goal leaves 67.9% | 67.45% final | own check |
+| router DRC, overflow | none | 0 and 0 | route gate |
+| loop groups | reported at SS and FF, no hold buffer on their paths | accumulator +80.4 ps setup SS, +14.6 ps hold FF; running best +108.5 and +13.6 ps; none | own checks |
+| scan | 8 chains balanced within one flop | 925 and 924 flops, one lock-up latch | own check |
+| spares | every cell within 25 um of an island; 12 hclk flops, 6 by the bridge's core half, 6 by the decision | 42 islands, 84 flops (12, 8, 7); farthest cell 23.45 um | floorplan check |
+| floorplan | macros from queries, pins on their edges in the block's order, two straps of each net over every macro | passed, with its turned-bank, shifted-macro and removed-island faults | floorplan check |
+| equivalence | final netlist equal to the RTL | passed | CI, R59 |
+| lane-count field | reads 2 after and during every reset; tests from a second author failing on planted faults | four runs pass; ECO 2's RTL and three planted faults caught | `make l2-bench-faults` |
+| bench at L = 2 | every run of ECO 2's bench | 22 runs pass; mutants 27 of 30, the three survivors shown equivalent or unobservable | R57 |
+| hand-off views | built, checked and tried | abstract trial passed; every port's model within 12 ps of flat timing, worst 10.63 ps (hold of ahb_haddr[11] at SS); both trials fail on spoiled views | R58 |
+
+## Release 1.4 figures
 
 Release 1.4 gives grade 1600 the saturation guard as a metal-only change
 (plan, section ECO 2). The grade first got new base layers with 50 spare
@@ -238,7 +283,7 @@ its asap7 platform, Yosys, Verilator, KLayout and Python 3.
 | `make check-floorplan` | holds the layout to the floorplan and scan targets |
 | `make checks` | scan shift simulation, four-state reset simulation, utilisation, clock tree, SLVT share, chain balance, hold-buffer count and the loop groups' setup and hold buffers |
 | `make check-route` | the route gate: router DRC, unrouted nets, overflow, slack |
-| `make signoff` | every layout to GDS, the whole sign-off of release 1.1, ECO 1, the grade, the spare base and ECO 2, each with its own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars and builds every layout's views first |
+| `make signoff` | every layout to GDS (release 1.1 first, then ECO 1, the grade, the spare base and the derivative two at a time on seven threads each, then ECO 2), the whole sign-off of release 1.1, ECO 1, the grade, the spare base, ECO 2 and the derivative, each with its own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars and builds every layout's views first |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC into `build/handoff/`, each checked |
 | `make handoff-trial` | the abstract in an empty top, and each model against flat timing port by port |
 | `make handoff-trial-fails` | each trial failing on a spoiled view |
@@ -270,6 +315,16 @@ its asap7 platform, Yosys, Verilator, KLayout and Python 3.
 | `make eco2-bench-faults` | the guard tests on the doubly patched RTL, on release 1.3's RTL and on four planted faults of the guard |
 | `make eco2-handoff` | ECO 2's hand-off views in `build/eco2/handoff/`, built, checked and tried |
 | `make eco2-picture` | ECO 2's picture with the islands and the used spares marked, `build/eco2/layout.png` |
+| `make l2-source l2-bench` | the two-lane derivative's RTL copy (ECO 2's with `l2/rtl.patch`) in `build/l2/src/` and its bench (ECO 2's with `l2/tb.patch`) in `build/l2/bench/` |
+| `make l2` | the derivative: its copy synthesised at 678 ps and the full flow into `build/l2/` |
+| `make l2-regions STAGE=3_place` | placement density and global-route use by region (`STAGE=5_1_grt`) |
+| `make l2-checks l2-check-route l2-check-floorplan l2-check-lef` | release 1.1's own checks with the hold buffers held to 7% of the placed cells, route gate, floorplan check with the spare count and reach, and the abstract against the derivative's die |
+| `make l2-check-floorplan-fails l2-check-floorplan-straps-fail l2-check-floorplan-island-fail l2-check-lef-fails` | each of those checks failing on a spoiled layout or abstract |
+| `make l2-equivalence` | the derivative's final netlist against its RTL |
+| `make l2-bench-faults` | the lane-count tests on the derivative's RTL, on ECO 2's RTL and on three planted faults of the field |
+| `make l2-hold-correlation` | the derivative's hold correlation, flow against a sign-off run, per endpoint |
+| `make l2-handoff` | the derivative's hand-off views in `build/l2/handoff/`, built, checked and tried |
+| `make l2-picture` | the derivative's layout picture, `build/l2/layout.png` |
 | `make ci` | what CI runs |
 
 The test command is:
@@ -286,15 +341,21 @@ overflow, slack), the equivalence of the final netlist with the RTL, ECO
 1's stages with their route gate and equivalence, the spare base's
 synthesis and full flow to GDS with its floorplan check, island fault,
 route gate and equivalence, and ECO 2's stages with their route gate and
-the two equivalence proofs and their spoiled copy. The spare base's flow
-stands in CI for the grade's, whose scripts it runs too, so that CI stays
-near half an hour (.ci/run); `make signoff` rebuilds the grade. Left out of
-CI, for their time: the whole sign-offs and the hand-off views, which
-`make signoff` runs. The layout gates of release 1.1 and of the spare base
-run two at a time, each within four threads. On a clean clone of commit
-`f429753` with an empty build folder and an empty HOME, eight threads, at
-the lowest priority beside a sign-off run, `.ci/run` passed in 29 min 31 s
-(R50).
+the two equivalence proofs and their spoiled copy; and the two-lane
+derivative's bench at L = 2, its lane-count tests on planted faults, its
+flow at full size to GDS, the early check on its placed DEF, its floorplan
+check with its three faults, its route gate and its equivalence. The
+derivative takes its pin order from release 1.1's layout, so its chain
+starts once release 1.1's flow has ended and then runs beside the block's
+chain on six threads of its own. The spare base's flow stands in CI for
+the grade's, whose scripts it runs too, so that CI stays near half an hour
+(.ci/run); `make signoff` rebuilds the grade. Left out of CI, for their
+time: the whole sign-offs and the hand-off views, which `make signoff`
+runs. The layout gates of release 1.1 and of the spare base run two at a
+time, each within four threads. On a clean clone of commit `e4894fa` with
+an empty build folder and an empty HOME, eight threads for the block and
+six for the derivative, at the lowest priority, `.ci/run` passed in 24 min
+49 s (R56).
 `build/` may be a link to a scratch folder.
 
 The implementation plan, the interface specification, the integration
