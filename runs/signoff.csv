@@ -94,3 +94,22 @@ vavau_doa_1600-spares,setup_slack_ns,0.025191
 vavau_doa_1600-spares,synth_cells,68123
 vavau_doa_1600-spares,timed_endpoints,57397
 vavau_doa_1600-spares,wire_length_um,372762
+vavau_doa_l2,bench_cycles_per_detection,1034
+vavau_doa_l2,bench_latency_cycles,2124
+vavau_doa_l2,bench_paced_cycles_per_detection,1088
+vavau_doa_l2,bench_power_from_ns,46564
+vavau_doa_l2,bench_power_to_ns,67595.6
+vavau_doa_l2,cell_area_um2,6988.24
+vavau_doa_l2,core_area_um2,21293.8
+vavau_doa_l2,die_area_um2,22595.5
+vavau_doa_l2,die_aspect_ratio,1.43966
+vavau_doa_l2,excepted_endpoints,263
+vavau_doa_l2,exceptions,9
+vavau_doa_l2,hold_slack_ns,0.009226
+vavau_doa_l2,max_delays_ns,5.056
+vavau_doa_l2,period_ns,0.678
+vavau_doa_l2,power_mw,110.856
+vavau_doa_l2,setup_slack_ns,0.044601
+vavau_doa_l2,synth_cells,42871
+vavau_doa_l2,timed_endpoints,38948
+vavau_doa_l2,wire_length_um,248845
