@@ -15,8 +15,9 @@ L2_HANDOFF_VARS = HANDOFF=$(L2_HANDOFF) FLOW_BUILD=$(L2_WORK) RESULTS=$(L2_RESUL
 l2-handoff: | $(L2_WORK)/final.gds
 	$(MAKE) --no-print-directory handoff handoff-trial handoff-trial-fails $(L2_HANDOFF_VARS)
 
+# The abstract and the netlist that its check reads
 l2-lefs: | $(L2_WORK)/final.gds
-	$(MAKE) --no-print-directory $(L2_HANDOFF)/vavau_doa.lef $(L2_HANDOFF_VARS)
+	$(MAKE) --no-print-directory $(L2_HANDOFF)/vavau_doa.lef $(L2_HANDOFF)/vavau_doa.v $(L2_HANDOFF_VARS)
 
 l2-handoff-trial-abstract l2-handoff-trial-ss: l2-handoff-trial-%:
 	$(MAKE) --no-print-directory handoff-trial-$* $(L2_HANDOFF_VARS)
