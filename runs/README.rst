@@ -548,3 +548,12 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 6,988.2 um2, 110.86 mW
      - r14_derivative.rst
+   * - R60
+     - ``make signoff SIGNOFF_FLAGS=--record`` on ``a10f9fc``: SIGNOFF PASS for all six configurations with every own check, in 2 h 37 min
+     - as recorded
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - five earlier rows unchanged, the derivative's 19 added
+     - r14_derivative.rst

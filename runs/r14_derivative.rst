@@ -1,4 +1,4 @@
-R52 to R59: the two-lane derivative
+R52 to R60: the two-lane derivative
 ===================================
 
 The runs that build and judge the two-lane derivative, L = 2 in its own
@@ -343,3 +343,53 @@ needs the derivative's first ``--record`` run (R60).
 
 The power estimate of R53 (111.5 mW: macros 80.0, clock 7.0) lay 0.6%
 above the measured figure.
+
+R60: make signoff with --record, six configurations
+---------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` on commit ``a10f9fc``
+in the working checkout, whose build folder held release 1.1's, the
+grade's, the spare base's and the derivative's layouts; ECO 1's and ECO
+2's stages were built by the run (ECO 1, the grade, the spare base and the
+derivative two at a time on seven threads each). rc 0 in 9,394 s (2 h 36
+min 34 s).
+
+.. list-table:: R60 by configuration
+   :header-rows: 1
+
+   * - configuration
+     - result
+     - own checks after it
+   * - release 1.1
+     - SIGNOFF PASS, 29 passed, goals 8 of 8, faults 11 of 11, lock 3 of 3
+     - passed
+   * - ECO 1
+     - SIGNOFF PASS, 30 passed, goals 12 of 12, faults 1 of 1
+     - passed
+   * - speed grade 1600
+     - SIGNOFF PASS, 29 passed, goals 7 of 7, faults 1 of 1
+     - passed; the strap count rejected the shifted macro
+   * - spare base
+     - SIGNOFF PASS, 29 passed, goals 7 of 7, faults 2 of 2
+     - passed; the reach check rejected the layout with an island removed
+       (43.36 um), the strap count the shifted macro
+   * - ECO 2
+     - SIGNOFF PASS, 30 passed, goals 12 of 12, faults 1 of 1
+     - passed
+   * - two-lane derivative
+     - SIGNOFF PASS, 29 passed, goals 8 of 8, faults 2 of 2, lock 3 of 3
+     - passed; the reach check rejected the layout with an island removed
+       (50.33 um), the strap count the shifted macro
+
+runs/signoff.csv kept the five earlier configurations' rows byte for byte
+and gained the derivative's 19 figures, which equal R59's. ECO 2 was
+recorded on the release commit this time, which release 1.4's record run
+had left open. The derivative's abstract fault read the hand-off netlist,
+which this build folder held from R58; ``make signoff`` now copies it with
+the abstract (``bdbf7b4``), since a clean build without the views lacked
+it.
+
+Not run in this record: the release run at the release bars on a fresh
+clone (``make signoff SIGNOFF_FLAGS=--release``), which rebuilds every
+layout from an empty build folder and builds and tries every layout's
+views. At about 2 h 40 min it is left for a session of its own.

@@ -44,17 +44,20 @@ database is where ECO 1 starts.
 Release 1.5 adds the two-lane derivative (plan, section Two-lane
 derivative): the block with L = 2, release 1.4's function and a read-only
 lane-count field, laid out by the full flow in its own outline, frozen from
-its first synthesis. The first pass met every target, and the sign-off of
-its layout (R59) passed every check but the record, which needs the
-derivative's first recorded run. Release 1.1, ECO 1, the grade, the spare
-base and ECO 2 are unchanged, and release 1.1's, the grade's and the spare
-base's layouts rebuilt to the same final DEFs (R55). The run records are in
+its first synthesis. The first pass met every target. `make signoff
+SIGNOFF_FLAGS=--record` on commit `a10f9fc` gave SIGNOFF PASS for all six
+configurations with every own check (R60). The release run at the release
+bars on a fresh clone has not been run yet, so release 1.5 is recorded but
+not yet released. Release 1.1, ECO 1, the grade, the spare base and ECO 2
+are unchanged: release 1.1's, the grade's and the spare base's layouts
+rebuilt to the same final DEFs (R55), and their rows in
+`runs/signoff.csv` came out unchanged (R60). The run records are in
 `runs/` (Vavau-DOA runs, R52 onwards), the sign-off's figures in
 `runs/signoff.csv`.
 
 | target | specification, limit or goal | two-lane derivative (R54 layout, R59 sign-off) | run or test |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at the release bars | R59: 28 passed, goals 8 of 8; faults 1 of 2 and record not run (see below) | R59 |
+| sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS with --record, 29 passed, goals 8 of 8, faults 2 of 2 (R60); the release run is still to come | R59, R60 |
 | clock | 678 ps at SS | setup +44.6 ps at SS, +179.7 ps at FF (functional); +4.74 ns shift; TNS 0 | R59 |
 | hold | met at SS and FF in both modes | +9.2 ps at FF, +26.5 ps at SS (both modes) | R59 |
 | throughput | at most 1,088 cycles a detection (2,176 / L) | 1,034 cycles on the workload; 1,088 with the paced source | bench workload, paced |
@@ -360,6 +363,51 @@ six for the derivative, at the lowest priority, `.ci/run` passed in 24 min
 
 The implementation plan, the interface specification, the integration
 notes and the design review are in `doc/`.
+
+## Release 1.5
+
+Release 1.5 adds the two-lane derivative. Its code is commit `bdbf7b4`:
+the record run R60 on `a10f9fc` passed all six configurations, and
+`bdbf7b4` only makes `make signoff` copy the derivative's hand-off netlist
+with its abstract. CI passed on `e4894fa` in 24 min 49 s (R56), whose code
+equals `a10f9fc`'s.
+
+What changed (plan, section Two-lane derivative; `runs/r14_derivative.rst`):
+
+* `l2/`: the derivative's RTL patch (LANES = 2 and CORE_RESET[7:4]
+  LANE_COUNT), its bench patch (only what L sets, each change listed in
+  the plan, and four lane-count runs), three planted field faults, its
+  make rules, hand-off rules and region report.
+* `flow/config_l2.mk` and `flow/pins_order.tcl`; `flow/plan.tcl` lays a
+  lane of four banks out as facing pairs, `flow/spares.tcl` searches north
+  and south for extra islands, and the floorplan check counts the
+  derivative's macros and now compares each island's mix.
+* `signoff/vavau_doa_l2.toml` with its outline, power and cell-area goals
+  and its own bumps; CI runs the derivative beside the block once release
+  1.1's flow has ended; `make signoff` builds the independent layouts two
+  at a time and signs off six configurations.
+
+What stays open, and what was not done:
+
+* The release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone
+  with an empty build folder) was not run; it takes about 2 h 40 min.
+* The bench's runs at L = 2 went side by side with the first layout, not
+  before it: the whole bench first passed three minutes after the first
+  layout was routed. No run found a fault of the RTL at L = 2.
+* The bench has no check of its own on the fourth-beat window (32 cycles
+  at L = 4, 64 at L = 2); the window is covered only through the latency
+  bound and the paced interval.
+* Three mutants of the derivative survive: two equivalent at L = 2 (the
+  decision's step bit and a product bit that rounding drops) and release
+  1.1's unobservable synchroniser reset; the block's two survivors stay.
+* The lane-count run for an AHB reset does not catch the fault that loses
+  the field in a core reset, which the other three runs catch.
+* The derivative's views were tried in a scratch top only, like the
+  block's; its SRAMs have typical-only views and no layout in the GDS.
+* Open from release 1.4: the guard on the sign term, the spare base's
+  hold margin (+4.8 ps at FF), the SS model trials of the grade's layouts
+  within 1 ps of their 12 ps, ECO 1's bench gaps, and ECO 2's equivalence
+  through the synthesised reference.
 
 ## Release 1.4
 
