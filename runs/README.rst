@@ -557,3 +557,12 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - five earlier rows unchanged, the derivative's 19 added
      - r14_derivative.rst
+   * - R61
+     - release 1.5: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of ``d29afbf`` with an empty build folder, SIGNOFF PASS for all six configurations with every own check, record 21 of 21 each, in 3 h 2 min
+     - as recorded
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - six final DEFs as in R60
+     - r14_derivative.rst

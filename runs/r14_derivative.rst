@@ -393,3 +393,73 @@ Not run in this record: the release run at the release bars on a fresh
 clone (``make signoff SIGNOFF_FLAGS=--release``), which rebuilds every
 layout from an empty build folder and builds and tries every layout's
 views. At about 2 h 40 min it is left for a session of its own.
+
+R61: release 1.5
+----------------
+
+A fresh clone of commit ``d29afbf`` beside the locked files, with an empty
+build folder: ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8``, rc 0 in
+3 h 1 min 41 s (10,901 s, the wall time that ``/usr/bin/time`` wrote around
+the run). ``d29afbf`` holds the code of ``bdbf7b4`` and R60's records. The
+run rebuilt all six layouts from their inputs (release 1.1 alone, then ECO
+1, the grade, the spare base and the derivative two at a time on seven
+threads each, then ECO 2), built and tried every layout's hand-off views,
+and signed off each configuration at the release bars, followed by its own
+checks. The excerpt is ``runs/r61_release_signoff.txt``.
+
+.. list-table:: R61 by configuration
+   :header-rows: 1
+
+   * - configuration
+     - sign-off
+     - lock, goals, faults, record
+     - own checks after it
+   * - release 1.1
+     - SIGNOFF PASS, 30 passed
+     - lock 3 of 3, goals 8 of 8, faults 13 of 13, record 21 of 21
+     - passed
+   * - ECO 1
+     - SIGNOFF PASS, 31 passed
+     - lock 2 of 2, frozen 7 of 7, goals 12 of 12, faults 3 of 3, record 21
+       of 21
+     - passed
+   * - speed grade 1600
+     - SIGNOFF PASS, 30 passed
+     - lock 3 of 3, goals 7 of 7, faults 3 of 3, record 21 of 21
+     - passed; the strap count rejected the shifted macro
+   * - spare base
+     - SIGNOFF PASS, 30 passed
+     - lock 3 of 3, goals 7 of 7, faults 4 of 4, record 21 of 21
+     - passed; the reach check rejected the layout with an island removed
+       (43.36 um), the strap count the shifted macro
+   * - ECO 2
+     - SIGNOFF PASS, 31 passed
+     - lock 3 of 3, frozen 9 of 9, goals 12 of 12, faults 3 of 3, record 21
+       of 21
+     - passed
+   * - two-lane derivative
+     - SIGNOFF PASS, 30 passed
+     - lock 3 of 3, goals 8 of 8, faults 4 of 4, record 21 of 21
+     - passed; the reach check rejected the layout with an island removed
+       (50.33 um), the strap count the shifted macro
+
+At the release bars each configuration passed one check more than in R60,
+and its faults add the trials of the hand-off views: for the derivative, a
+scaled arc in the SS model and a moved pin in the abstract trial, beside
+R60's widened abstract and removed island. Every record check found each
+figure equal to its row in runs/signoff.csv, which the run does not write.
+
+The six final DEFs are byte for byte those of the working build folder
+that R60 signed off (SHA-256, first 16 digits): release 1.1
+``621299168e164e21``, ECO 1 ``3deccbbed05c2fd1``, grade ``139502f08c2eea5c``,
+spare base ``63717b507c2a1f31``, ECO 2 ``1c6edef82f735fb2``, derivative
+``dc1550faa6f24308``.
+
+The derivative's views, rebuilt and tried in this run: the abstract trial
+routed 436 of 436 stubs with 0 violations on its 180.360 x 125.280 um
+outline; the model trials passed at SS and FF, every port within 12 ps of
+flat timing, the worst again ahb_haddr[11] hold at SS, model less flat
+-10.63 ps, as in R58. Both spoiled views failed their trials.
+
+The run took 25 min longer than R60, which found four layouts built and
+built no views; it fits a session with room for CI and the records.

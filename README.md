@@ -46,18 +46,19 @@ derivative): the block with L = 2, release 1.4's function and a read-only
 lane-count field, laid out by the full flow in its own outline, frozen from
 its first synthesis. The first pass met every target. `make signoff
 SIGNOFF_FLAGS=--record` on commit `a10f9fc` gave SIGNOFF PASS for all six
-configurations with every own check (R60). The release run at the release
-bars on a fresh clone has not been run yet, so release 1.5 is recorded but
-not yet released. Release 1.1, ECO 1, the grade, the spare base and ECO 2
-are unchanged: release 1.1's, the grade's and the spare base's layouts
-rebuilt to the same final DEFs (R55), and their rows in
-`runs/signoff.csv` came out unchanged (R60). The run records are in
-`runs/` (Vavau-DOA runs, R52 onwards), the sign-off's figures in
+configurations with every own check (R60), and the release run R61,
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `d29afbf`
+with an empty build folder, gave SIGNOFF PASS for all six at the release
+bars, with every own check, in 3 h 2 min. Release 1.1, ECO 1, the grade,
+the spare base and ECO 2 are unchanged: release 1.1's, the grade's and the
+spare base's layouts rebuilt to the same final DEFs (R55, and again in
+R61), and their rows in `runs/signoff.csv` came out unchanged (R60). The
+run records are in `runs/` (Vavau-DOA runs, R52 onwards), the sign-off's figures in
 `runs/signoff.csv`.
 
 | target | specification, limit or goal | two-lane derivative (R54 layout, R59 sign-off) | run or test |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS with --record, 29 passed, goals 8 of 8, faults 2 of 2 (R60); the release run is still to come | R59, R60 |
+| sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars, 30 passed, goals 8 of 8, faults 4 of 4, record 21 of 21 (R61, commit `d29afbf`) | R60, R61 |
 | clock | 678 ps at SS | setup +44.6 ps at SS, +179.7 ps at FF (functional); +4.74 ns shift; TNS 0 | R59 |
 | hold | met at SS and FF in both modes | +9.2 ps at FF, +26.5 ps at SS (both modes) | R59 |
 | throughput | at most 1,088 cycles a detection (2,176 / L) | 1,034 cycles on the workload; 1,088 with the paced source | bench workload, paced |
@@ -286,7 +287,7 @@ its asap7 platform, Yosys, Verilator, KLayout and Python 3.
 | `make check-floorplan` | holds the layout to the floorplan and scan targets |
 | `make checks` | scan shift simulation, four-state reset simulation, utilisation, clock tree, SLVT share, chain balance, hold-buffer count and the loop groups' setup and hold buffers |
 | `make check-route` | the route gate: router DRC, unrouted nets, overflow, slack |
-| `make signoff` | every layout to GDS (release 1.1 first, then ECO 1, the grade, the spare base and the derivative two at a time on seven threads each, then ECO 2), the whole sign-off of release 1.1, ECO 1, the grade, the spare base, ECO 2 and the derivative, each with its own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars and builds every layout's views first |
+| `make signoff` | every layout to GDS (release 1.1 first, then ECO 1, the grade, the spare base and the derivative two at a time on seven threads each, then ECO 2), the whole sign-off of release 1.1, ECO 1, the grade, the spare base, ECO 2 and the derivative, each with its own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars and builds every layout's views first; on eight threads 2 h 37 min with `--record` where four layouts stood built (R60), 3 h 2 min with `--release` from an empty build folder (R61) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC into `build/handoff/`, each checked |
 | `make handoff-trial` | the abstract in an empty top, and each model against flat timing port by port |
 | `make handoff-trial-fails` | each trial failing on a spoiled view |
@@ -366,11 +367,20 @@ notes and the design review are in `doc/`.
 
 ## Release 1.5
 
-Release 1.5 adds the two-lane derivative. Its code is commit `bdbf7b4`:
-the record run R60 on `a10f9fc` passed all six configurations, and
-`bdbf7b4` only makes `make signoff` copy the derivative's hand-off netlist
-with its abstract. CI passed on `e4894fa` in 24 min 49 s (R56), whose code
-equals `a10f9fc`'s.
+Release 1.5 adds the two-lane derivative. It is the code of commit
+`bdbf7b4`, signed off by run R61: `make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8` on a fresh clone of commit `d29afbf` (that code and R60's
+records) beside the locked files, with an empty build folder. It rebuilt
+all six layouts to the final DEFs that R60 signed off, built and tried
+every layout's hand-off views, and gave SIGNOFF PASS for all six at the
+release bars (release 1.1: 30 passed, 13 of 13 faults; ECO 1: 31 passed,
+3 of 3; grade 1600: 30 passed, 3 of 3; spare base: 30 passed, 4 of 4; ECO
+2: 31 passed, 3 of 3; derivative: 30 passed, 4 of 4; record 21 of 21
+each), every own check passing after each, in 3 h 2 min
+(`runs/r61_release_signoff.txt`). The record run R60 on `a10f9fc` had
+passed all six before; `bdbf7b4` only makes `make signoff` copy the
+derivative's hand-off netlist with its abstract. CI passed on `e4894fa` in
+24 min 49 s (R56), whose code equals `a10f9fc`'s.
 
 What changed (plan, section Two-lane derivative; `runs/r14_derivative.rst`):
 
@@ -389,8 +399,6 @@ What changed (plan, section Two-lane derivative; `runs/r14_derivative.rst`):
 
 What stays open, and what was not done:
 
-* The release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone
-  with an empty build folder) was not run; it takes about 2 h 40 min.
 * The bench's runs at L = 2 went side by side with the first layout, not
   before it: the whole bench first passed three minutes after the first
   layout was routed. No run found a fault of the RTL at L = 2.
