@@ -566,3 +566,12 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - six final DEFs as in R60
      - r14_derivative.rst
+   * - R62
+     - CI on commit ``7745f3a`` (clean clone, empty HOME): passed in 27 min 39 s
+     - as recorded
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - unchanged
+     - r14_derivative.rst

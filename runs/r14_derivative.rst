@@ -463,3 +463,13 @@ flat timing, the worst again ahb_haddr[11] hold at SS, model less flat
 
 The run took 25 min longer than R60, which found four layouts built and
 built no views; it fits a session with room for CI and the records.
+
+R62: CI on the release's records
+---------------------------------
+
+``.ci/run`` on a clean clone of commit ``7745f3a`` (R61's records on the
+released code), with an empty HOME, at the lowest priority, eight threads
+for the block and six for the derivative: rc 0 in 1,659 s (27 min 39 s).
+The route gates read, from the flow's final report, worst setup and hold:
+release 1.1 +25.8 and +11.0 ps, the derivative +37.1 and +10.7 ps, the
+spare base +22.4 and +8.2 ps, the same as in R61's build.

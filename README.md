@@ -380,7 +380,8 @@ each), every own check passing after each, in 3 h 2 min
 (`runs/r61_release_signoff.txt`). The record run R60 on `a10f9fc` had
 passed all six before; `bdbf7b4` only makes `make signoff` copy the
 derivative's hand-off netlist with its abstract. CI passed on `e4894fa` in
-24 min 49 s (R56), whose code equals `a10f9fc`'s.
+24 min 49 s (R56), whose code equals `a10f9fc`'s, and on `7745f3a`, R61's
+records on the released code, in 27 min 39 s (R62).
 
 What changed (plan, section Two-lane derivative; `runs/r14_derivative.rst`):
 
