@@ -453,9 +453,12 @@ Modes and scan
 
 The functional mode (vavau_doa.sdc) times both clocks at their periods with
 scan_en at 0. The shift mode (vavau_doa_shift.sdc) times both clocks as one
-synchronous 10 ns pair with scan_en at 1. The block has full scan in eight
-chains of 1,363 or 1,364 flops each, stitched by placement. Shift at
-100 MHz with both clocks driven in phase. While scan_en is high every clock
+synchronous 10 ns pair and times scan_en as a clk_core input with a 3 ns
+budget, not held at 1. The same view therefore also times the capture paths,
+the paths between the two halves of the bridge included, as synchronous
+10 ns paths with hold. The block has full scan in eight chains of 1,363 or
+1,364 flops each, stitched by placement. Shift at 100 MHz with both clocks
+driven in phase. While scan_en is high every clock
 gate is open.
 
 .. list-table::

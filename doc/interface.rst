@@ -152,6 +152,8 @@ a framing error. The detection is dropped, STATUS.FRAMING_ERROR is set and
 STATUS.FRAMING_COUNT is incremented, saturating at 65,535. After an early
 tlast the next beat is the first of a new detection. After a missing tlast
 the block drops every beat up to and including the next beat with tlast.
+While it drops them, it takes every beat up to the tlast whatever RUN is
+and whatever the staging entries hold, and STATUS.IDLE reads 0 until then.
 
 s_axis_det_tready is low
 
@@ -375,29 +377,36 @@ Responses
    * - read or write of CTRL, THRESHOLD, CORE_RESET
      - zero-wait OKAY
    * - read of STATUS
-     - OKAY after a few wait states, while the snapshot crosses
+     - OKAY after at most four wait states, while the snapshot crosses
    * - write of a LOW half
      - zero-wait OKAY, the half is held in hclk
    * - write of a HIGH half
-     - OKAY after a few wait states, once the core has written the word
+     - OKAY after at most five wait states, once the core has written the
+       word
    * - any access that needs the core, with CORE_RESET.CORE_IN_RESET set
      - ERROR at once
    * - table write (either half) with CTRL.RUN set
      - ERROR at once
-   * - HIGH half while the core copy of run is set or the engine is not idle
+   * - HIGH half while STATUS.IDLE would read 0 (a result waiting at the
+       port included)
      - ERROR after the wait states
-   * - a transfer waiting on the core when the core reset arrives
-     - ERROR, never OKAY
+   * - a transfer still waiting for the core's answer when
+       CORE_RESET.CORE_IN_RESET rises
+     - ERROR, never OKAY (a HIGH half's word may or may not be written)
+   * - another size or alignment, an unused address, a read of a write-only
+       register or a write of a read-only one
+     - ERROR at once
 
 ERROR takes two cycles, as AHB-Lite requires: ahb_hreadyout low with
-ahb_hresp high, then both high. A read of a register right after a write of
-it returns the written value.
+ahb_hresp high, then both high. ERROR at once is this response in the first
+two cycles of the data phase, with no wait state before it. A read of a
+register right after a write of it returns the written value.
 
-A HIGH-half write commits the word made of the last LOW half written (to any
-address) and its own half to the address of the HIGH half. You must
-therefore write the LOW half of a word before its HIGH half. The tables can
-only be written. A word written is read by every detection that the engine
-starts afterwards.
+A HIGH-half write commits the word made of the last LOW half written with
+OKAY (to any address), which neither reset clears, and its own half to the
+address of the HIGH half. You must therefore write the LOW half of a word
+before its HIGH half. The tables can only be written. A word written is
+read by every detection that the engine starts afterwards.
 
 STATUS.IDLE is set when the core copy of run is clear and no detection is
 anywhere in the block, the result register included. FRAMING_ERROR and
@@ -426,11 +435,15 @@ Where requests meet
      - outcome
    * - table write while running
      - ERROR at once when CTRL.RUN is set. After RUN is cleared, HIGH halves
-       end with ERROR until the engine is idle. The tables are unchanged.
+       end with ERROR while STATUS.IDLE would read 0. The tables are
+       unchanged.
    * - THRESHOLD written with detections in flight
      - every result handed to the port more than 64 clk_core cycles after
        the data phase of the write uses the new T and S, and on grade 1600
-       from release 1.4 the new G. Every result handed over before the
+       from release 1.4 the new G, except the one result right behind a
+       result that the port still held 64 cycles after the write, which may
+       use either. A detection whose last beat is transferred after the
+       data phase uses the new values. Every result handed over before the
        write uses the old ones. A result in between may use either pair,
        but never T of one write with S of another, since both cross to the
        core in the same update (from release 1.2). G travels with them in
@@ -441,9 +454,10 @@ Where requests meet
      - the next detection uses the new T, S and G. They reach the core copy
        through the same update, whatever clock gates are closed.
    * - CTRL.RUN cleared in the middle of a detection
-     - the detection being received is completed and processed. The input
-       stops at its boundary, every detection in flight produces its result,
-       and STATUS.IDLE is then set.
+     - the core copy of run follows the write within 64 clk_core cycles of
+       its data phase. The detection being received is completed and
+       processed. The input stops at its boundary, every detection in flight
+       produces its result, and STATUS.IDLE is then set.
    * - CTRL.RUN set again
      - the input accepts the next detection, within 64 clk_core cycles after
        the write.
@@ -480,19 +494,21 @@ Resets
        keep their contents. CORE_RESET.CORE_IN_RESET
        rises within three hclk cycles.
    * - rst_core_n high
-     - the first beat offered after the synchronised release is accepted as
-       the first beat of a detection, if RUN is set. The core copies of run,
-       T, S and G are reloaded from CTRL and THRESHOLD within 64 clk_core
-       cycles of CORE_IN_RESET falling.
+     - CORE_RESET.CORE_IN_RESET falls within three hclk cycles. The first
+       beat offered after the synchronised release is accepted as the first
+       beat of a detection, if RUN is set. The core copies of run, T, S and
+       G are reloaded from CTRL and THRESHOLD within 64 clk_core cycles of
+       CORE_IN_RESET falling.
    * - ahb_hresetn low
      - CTRL and THRESHOLD (T and S) are cleared and THRESHOLD.G is set, so
        THRESHOLD reads 0x0040_0000 on grade 1600 from release 1.4. A
        transfer in progress is abandoned, and ahb_hreadyout is high with
-       ahb_hresp low. In the core, run is cleared: the input stops at the
-       next detection boundary and the detections in flight finish with the
-       T, S and G that they had. The core copies of T, S and G change only
-       with the next update, which carries T = 0, S = 0 and G = 1 unless
-       THRESHOLD is written first.
+       ahb_hresp low. The core copy of run clears within 64 clk_core cycles
+       of ahb_hresetn falling. The input then stops at the next detection
+       boundary, and the detections in flight finish with the T, S and G
+       that they had. The core copies of T, S and G change only with the
+       next update, which carries T = 0, S = 0 and G = 1 unless THRESHOLD
+       is written first.
    * - ahb_hresetn high
      - the first transfer is handled normally.
    * - a table write in the core when ahb_hresetn falls

@@ -307,7 +307,10 @@ detections n+1 to n+3 while result n waits.
 When every lane holds a result, the decision takes them, picks the best with
 ties to the lower lane, samples T, evaluates the threshold test over a few
 registered steps and loads the result register. The result register drives
-m_axis_res_tvalid, tdata and tuser.
+m_axis_res_tvalid, tdata and tuser. The decision takes the lanes' next
+results only after this load. With the result port stalled, one decided
+result therefore waits behind result n, and it keeps the threshold values
+that it sampled.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -324,6 +327,24 @@ its data held stable by the sender until the acknowledge returns:
 
 A table write is accepted only while the core copy of run is clear and the
 engine is idle.
+
+A STATUS read or a HIGH half holds the bus in wait states until its
+acknowledge returns. A STATUS request toggles at the hclk edge that ends
+the address phase. The core's two-flop synchroniser passes the toggle within
+two clk_core cycles and the core answers in the next, so the acknowledge
+toggles at most three clk_core cycles after the request (2,034 ps at 678 ps,
+1,875 ps at 625 ps). That is less than one hclk period. The first stage of
+the hclk synchroniser therefore takes the acknowledge at the first hclk edge
+after the request and its second stage at the next. The slave enters its
+response phase at the third edge and raises ahb_hreadyout at the fourth,
+and a STATUS read has four wait states. A HIGH half registers its data
+first and toggles its request one edge later. It has five wait states, and
+a refused HIGH half has the same five before its ERROR. These counts hold
+at any phase between the clocks as long as three clk_core periods and the
+two toggle paths fit within the 2.5 ns hclk period. The paths are the
+request into the first stage of the core's synchroniser and the
+acknowledge into the first stage of the hclk one, each with its setup
+time, and they have 466 ps together at 678 ps and 625 ps at 625 ps.
 
 Memories
 --------
