@@ -219,3 +219,16 @@ $(L2_SYNTH_NETLIST): $(L2_SOURCE_DIR)/patched
 	@$(SYNTH_EXE) $(L2_SOURCE_DIR)/tools/synth.tcl $(L2_SYNTH_DIR) > $(L2_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(L2_SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-04[02]|PROOF-001" $(L2_SYNTH_DIR)/synth.log
+
+# ECO 3: each delivered configuration's copy with the change, synthesised
+# by the same script against the constraints that its source folder holds,
+# as the reference of the change; grade 1600's at the grade's effort
+ECO3_SOURCE_DIR ?= build/eco3
+ECO3_SYNTH_NETLISTS := $(foreach product,g1475 g1600 l2,$(ECO3_SOURCE_DIR)/$(product)/synth/vavau_doa.v)
+
+$(ECO3_SOURCE_DIR)/%/synth/vavau_doa.v: $(ECO3_SOURCE_DIR)/%/src/patched
+	@mkdir -p $(@D)
+	@echo "synthesis of the $* copy with ECO 3 into $(@D)"
+	@$(if $(filter g1600,$*),SYNTH_EFFORT=high) $(SYNTH_EXE) $(ECO3_SOURCE_DIR)/$*/src/tools/synth.tcl $(@D) \
+	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E "FLOW-04[02]|PROOF-001" $(@D)/synth.log
