@@ -152,9 +152,15 @@ HOLD_ECO ?=
 HOLD_ECO_FLOOR ?= 0
 HOLD_ECO_CELL ?= HB3xp67_ASAP7_75t_L
 
+# A configuration with a hold repair may also name ECO 3's reset of the
+# stream ports on its routed layout, spare or new for its cells, with the
+# hold repair's settings
+PORT_RESET_ECO ?=
+
 eco: $(FLOW_BUILD)/5_eco.def
 
-$(FLOW_BUILD)/5_eco.def: $(FLOW_BUILD)/5_route.def flow/clock_skew_eco.tcl flow/clock_balance.tcl $(HOLD_ECO)
+$(FLOW_BUILD)/5_eco.def: $(FLOW_BUILD)/5_route.def flow/clock_skew_eco.tcl flow/clock_balance.tcl $(HOLD_ECO) \
+  $(if $(PORT_RESET_ECO),eco/eco3/connect.tcl eco/legalise.tcl eco/eco2/route.tcl eco/eco2/splice.py)
 	rm -f $(RESULTS)/6_*
 	set -a; . $(FLOW_BUILD)/corner_libs.env; set +a; \
 	ECO_INPUT=$(RESULTS)/5_4_routed.odb ECO_OUTPUT=$(RESULTS)/5_route.odb ECO_SPEF=$(FLOW_BUILD)/5_eco.spef \
@@ -163,6 +169,8 @@ $(FLOW_BUILD)/5_eco.def: $(FLOW_BUILD)/5_route.def flow/clock_skew_eco.tcl flow/
 	  $(ROUTER_EXE) -threads $(NUM_CORES) -exit flow/clock_skew_eco.tcl > $(FLOW_BUILD)/5_eco.log
 	grep -E '^Clock skew repair: [0-9]|setup at slow' $(FLOW_BUILD)/5_eco.log
 	$(if $(HOLD_ECO),$(call hold_eco))
+	$(if $(PORT_RESET_ECO),$(call eco3_connect,$(RESULTS)/5_route.odb,$(FLOW_BUILD)/eco3,$(PORT_RESET_ECO),$(FLOW_BUILD)/hold_eco.env))
+	$(if $(PORT_RESET_ECO),$(call eco3_route_held,$(FLOW_BUILD)/eco3,$(RESULTS)/5_route.odb,$(FLOW_BUILD)/hold_eco.env))
 	$(call stage_def,5_route)
 	cp $(FLOW_BUILD)/5_route.def $@
 
@@ -252,7 +260,9 @@ include scripts/checks.mk
 # Hand-off views and their trial
 include flow/handoff.mk
 
-# ECO 1 on release 1.1's routed database
+# ECO 1 on release 1.1's routed database; its final stage, as ECO 2's,
+# reads ECO 3's database
+ECO3_BUILD := build/eco3
 include eco/eco.mk
 
 # Speed grade 1600, from the patched copy in release 1.2's footprint
@@ -273,14 +283,20 @@ include l2/bench.mk
 include l2/handoff.mk
 include l2/regions.mk
 
+# ECO 3: the port handshakes held low by the core reset, on every delivered
+# layout
+include eco/eco3/eco3.mk
+include eco/eco3/bench.mk
+
 # Continuous integration: the function checks of release 1.1, of ECO 1, of
 # speed grade 1600 and of ECO 2, the planted faults of the separation and
-# guard tests, the flow at full size to GDS, the early constraint check on
-# the placed DEF, the layout gates, ECO 1's stages with their route gate and
-# equivalence, the spare base's flow to GDS and ECO 2's stages on it, each
-# with its route gate and equivalence; and the two-lane derivative's
-# function checks, lane-count tests, flow to GDS, early check and layout
-# gates. The layout gates run two at a time: each takes one or four
+# guard tests, ECO 3's reset test against the RTL without the change, the
+# flow at full size to GDS, the early constraint check on the placed DEF,
+# the layout gates, ECO 1's and ECO 3's stages with their route gates and
+# equivalence, the spare base's flow to GDS and the stages of ECO 2 and ECO
+# 3 on it, each with its route gate and equivalence; and the two-lane
+# derivative's function checks, lane-count tests, flow to GDS with ECO 3,
+# early check and layout gates. The layout gates run two at a time: each takes one or four
 # threads, and their order-only inputs are built before, so that the pair
 # stays within eight threads and starts no flow.
 #
@@ -303,11 +319,11 @@ CI_L2_CORES ?= 6
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_BUILD)/function
 	python3 model/check_model.py
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source eco2-source l2-source l2-bench eco3-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/eco_function
 	$(MAKE) --no-print-directory eco-bench-faults
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_BUILD)/grade_function
-	$(MAKE) --no-print-directory eco2-source l2-source l2-bench
+	$(MAKE) --no-print-directory eco3-bench-faults
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory -j4 -Oline ci-block ci-l2
 
@@ -349,9 +365,10 @@ SIGNOFF_FLAGS ?=
 SIDE_CORES ?= 7
 RELEASE_RUN = $(filter --release,$(SIGNOFF_FLAGS))
 SIGNOFF_SOURCES = $(ECO_SRC)/patched $(GRADE_SYNTH_NETLIST) $(ECO2_SRC)/patched $(ECO2_SYNTH_NETLIST) \
-  $(L2_SYNTH_NETLIST) $(L2_BENCH)/patched
+  $(L2_SYNTH_NETLIST) $(L2_BENCH)/patched $(ECO3_SYNTH_NETLISTS)
 SIGNOFF_NEEDS = $(FLOW_BUILD)/final.gds $(ECO_WORK)/final.gds $(GRADE_WORK)/final.gds $(SPARES_WORK)/final.gds \
   $(ECO2_WORK)/final.gds $(L2_WORK)/final.gds $(ECO2_SRC)/patched $(ECO2_SYNTH_NETLIST) $(L2_BENCH)/patched \
+  $(ECO3_SYNTH_NETLISTS) \
   $(HANDOFF)/vavau_doa.lef $(if $(RELEASE_RUN),$(HANDOFF_VIEWS) $(HANDOFF_TRIAL)/top.v $(HANDOFF_TRIAL)/flat_ss.tsv)
 
 signoff-layouts:

@@ -355,7 +355,9 @@ Resets
      - inside the block
    * - rst_core_n
      - asynchronous
-     - two-flop reset synchronisers into clk_core and into hclk
+     - two-flop reset synchronisers into clk_core and into hclk; from release
+       1.6 a third clk_core flop delays the core's reset one edge behind the
+       stream port registers'
    * - ahb_hresetn
      - released synchronously to hclk
      - resets the hclk domain directly, and a two-flop synchroniser carries

@@ -412,7 +412,10 @@ are not reset.
      - use
    * - rst_core_n
      - asynchronous pin, sampled by a two-flop synchroniser into clk_core,
-       and by another into hclk, where it is seen as core-in-reset
+       and by another into hclk, where it is seen as core-in-reset. From
+       release 1.6 the clk_core synchroniser's output clears the two stream
+       port registers, and a third flop passes it on to the rest of the core
+       one edge later (section ECO 3)
    * - ahb_hresetn
      - released synchronously to hclk by the SoC, so it resets the hclk
        domain directly, and a two-flop synchroniser carries it into clk_core

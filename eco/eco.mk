@@ -92,13 +92,14 @@ $(ECO_STAGES)/4_route.odb: $(ECO_STAGES)/3_repair.odb eco/route.tcl flow/route_l
 	grep -E '^ECO route:|GRT-0096|Total wire|violations' $(ECO_STAGES)/4_route.log | tail -8
 
 # Final report, drop analysis and GDS by the flow's last stage, from the
-# routed ECO database in the place of its routed database
+# routed ECO database with ECO 3's gates (eco/eco3/eco3.mk) in the place of
+# its routed database
 ECO_KEEP = $(foreach stage,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc \
   4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc,-o $(ECO_RESULTS)/$(stage))
 
 eco-final: $(ECO_WORK)/final.gds
 
-$(ECO_WORK)/final.gds: $(ECO_STAGES)/4_route.odb flow/supply_rc.tcl flow/supply_drop.tcl
+$(ECO_WORK)/final.gds: $(ECO3_BUILD)/g1475/2_route.odb flow/supply_rc.tcl flow/supply_drop.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS)
 	cp $< $(ECO_RESULTS)/5_route.odb
@@ -130,22 +131,24 @@ $(ECO_BUILD)/layout.png: $(ECO_WORK)/final.gds eco/picture.py
 # release 1.1's, unchanged by the ECO.
 ECO_CHECK_VARS = DFT_BUILD=$(ECO_BUILD)/dft DFT_RESULTS=$(ECO_RESULTS) DFT_PLACED=$(ECO_RESULTS)/6_final.odb \
   DFT_FINAL=$(ECO_WORK)/final.def DFT_ROUTED=$(ECO_RESULTS)/6_final.odb DFT_ROUTED_SPEF=$(ECO_WORK)/6_final.spef \
-  DFT_RTL='$(ECO_RTL)' LOOP_TIMING=$(ECO_WORK)/6_final_timing.rpt
+  DFT_RTL='$(ECO3_RTL_1475)' LOOP_TIMING=$(ECO_WORK)/6_final_timing.rpt
 
 eco-checks: | $(ECO_WORK)/final.gds
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
 
+# Routed layout gate, from the route stages of ECO 1 and of ECO 3
 eco-check-route: | $(ECO_WORK)/final.gds
-	LAYOUT_LEFS='$(LAYOUT_LEFS)' CHECK_DRC_REPORT=$(ECO_STAGES)/4_route_drc.rpt \
-	  CHECK_GRT_LOG=$(ECO_STAGES)/4_route.log \
-	  CHECK_TIMING='$(ECO_WORK)/6_final_timing.rpt $(ECO_WORK)/6_final_shift_timing.rpt' \
-	  CHECK_DEF=$(ECO_WORK)/final.def CHECK_PENDING=signoff/pending \
-	  openroad -no_init -threads 4 -exit scripts/check_route.tcl
+	for stage in $(ECO_STAGES)/4_route $(ECO3_BUILD)/g1475/2_route; do \
+	  LAYOUT_LEFS='$(LAYOUT_LEFS)' CHECK_DRC_REPORT=$${stage}_drc.rpt CHECK_GRT_LOG=$$stage.log \
+	    CHECK_TIMING='$(ECO_WORK)/6_final_timing.rpt $(ECO_WORK)/6_final_shift_timing.rpt' \
+	    CHECK_DEF=$(ECO_WORK)/final.def CHECK_PENDING=signoff/pending \
+	    openroad -no_init -threads 4 -exit scripts/check_route.tcl || exit 1; \
+	done
 
-# Equivalence of the ECO's last netlist with the patched RTL
-eco-equivalence: | $(ECO_WORK)/final.gds
+# Equivalence of the last netlist with the RTL of ECO 1 and ECO 3
+eco-equivalence: $(ECO3_BUILD)/g1475/synth/vavau_doa.v | $(ECO_WORK)/final.gds
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_BUILD=$(ECO_BUILD)/equivalence \
-	  EQUIVALENCE_NETLIST=$(ECO_WORK)/final.v SYNTH_RTL='$(ECO_RTL)' SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages
+	  EQUIVALENCE_NETLIST=$(ECO_WORK)/final.v SYNTH_RTL='$(ECO3_RTL_1475)' SYNTH_STAGES=$(ECO3_BUILD)/g1475/synth/stages
 
 # Hand-off views from the ECO database, built and tried by the same rules
 # as release 1.1's. The ECO's final stage has made the layout, so the rules

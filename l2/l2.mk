@@ -62,7 +62,7 @@ L2_HOLD_FLOOR ?= 8
 
 L2_VARS = GRADE_STAGES=1 L2_STAGES=1 FLOW_BUILD=$(L2_WORK) FLOW_NETLIST=$(L2_SYNTH_NETLIST) FLOW_SDC=$(L2_SDC) \
   FLOW_CONFIG=$(L2_CONFIG) FOOTPRINT_DEF=$(L2_FOOTPRINT) SPARE_PLACE_SCRIPTS=flow/spares.tcl \
-  HOLD_ECO=flow/hold_eco.tcl HOLD_ECO_FLOOR=$(L2_HOLD_FLOOR)
+  HOLD_ECO=flow/hold_eco.tcl HOLD_ECO_FLOOR=$(L2_HOLD_FLOOR) PORT_RESET_ECO=spare
 L2_MAKE = $(MAKE) --no-print-directory $(L2_VARS)
 
 .PHONY: l2 l2-floorplan l2-place l2-cts l2-grt l2-route l2-eco l2-picture l2-paths l2-checks l2-check-route \
@@ -102,7 +102,7 @@ L2_LOOP_FLOORS ?= scan_accumulator=0 lane_running_best=0
 L2_UTILISATION_MAX ?= 67.87
 L2_CHECK_VARS = DFT_BUILD=$(L2_BUILD)/dft DFT_RESULTS=$(L2_RESULTS) DFT_PLACED=$(L2_RESULTS)/6_final.odb \
   DFT_FINAL=$(L2_WORK)/final.def DFT_FLOORPLAN_DEF=$(L2_WORK)/final.def DFT_CORNER_LIBS=$(L2_WORK)/corner_libs.env \
-  DFT_ROUTED=$(L2_RESULTS)/6_final.odb DFT_ROUTED_SPEF=$(L2_WORK)/6_final.spef DFT_RTL='$(L2_RTL)' \
+  DFT_ROUTED=$(L2_RESULTS)/6_final.odb DFT_ROUTED_SPEF=$(L2_WORK)/6_final.spef DFT_RTL='$(ECO3_RTL_L2)' \
   DFT_SDC=$(L2_SDC) LOOP_TIMING=$(L2_WORK)/6_final_timing.rpt LOOP_FLOORS='$(L2_LOOP_FLOORS)' \
   UTILISATION_MAX=$(L2_UTILISATION_MAX) HOLD_BUFFER_MAX=7% DFT_RESET_TB=$(L2_BENCH)/tb/vavau_doa_reset_tb.sv
 
@@ -134,13 +134,33 @@ l2-check-floorplan-island-fail: | $(L2_WORK)/final.gds
 	grep '^FAIL spare_reach' $(L2_BUILD)/floorplan_check/removed_island.log
 	@echo "l2-check-floorplan-island-fail: the reach check rejected the layout with an island removed"
 
+# Routed layout gate, from the flow's route and from ECO 3's
 l2-check-route: | $(L2_WORK)/final.gds
 	$(MAKE) --no-print-directory check-route ROUTE_FLOW=$(L2_WORK) ROUTE_BUILD=$(L2_BUILD)/route_check
+	LAYOUT_LEFS='$(LAYOUT_LEFS)' CHECK_DRC_REPORT=$(L2_WORK)/eco3/2_route_drc.rpt CHECK_GRT_LOG=$(L2_WORK)/eco3/2_route.log \
+	  CHECK_TIMING='$(L2_WORK)/6_final_timing.rpt $(L2_WORK)/6_final_shift_timing.rpt' \
+	  CHECK_DEF=$(L2_WORK)/final.def CHECK_PENDING=signoff/pending \
+	  openroad -no_init -threads 4 -exit scripts/check_route.tcl
 
-# Equivalence of the last netlist with the derivative's RTL
-l2-equivalence: | $(L2_WORK)/final.gds
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_BUILD=$(L2_BUILD)/equivalence \
-	  EQUIVALENCE_NETLIST=$(L2_WORK)/final.v SYNTH_RTL='$(L2_RTL)' SYNTH_STAGES=$(L2_SYNTH_DIR)/stages
+# Equivalence of the last netlist with the derivative's RTL with ECO 3, in
+# two proofs as for ECO 2: the synthesised netlist of that RTL against it,
+# then the layout's netlist against the synthesised one with ECO 3's flop
+# under the name of the spare that carries it. Straight from the RTL the
+# checker found no relation between the registers.
+L2_REFERENCE_NETLIST = $(ECO3_BUILD)/l2/synth/vavau_doa.v
+
+.PHONY: l2-reference-equivalence l2-layout-equivalence
+l2-equivalence: eco/eco2/reference.py $(L2_REFERENCE_NETLIST) | $(L2_WORK)/final.gds
+	$(MAKE) --no-print-directory l2-reference-equivalence SYNTH_RTL='$(ECO3_RTL_L2)' \
+	  SYNTH_STAGES=$(ECO3_BUILD)/l2/synth/stages
+	python3 eco/eco2/reference.py $(L2_REFERENCE_NETLIST) $(L2_WORK)/eco3/1_connect.cells $(L2_BUILD)/reference.v
+	$(MAKE) --no-print-directory l2-layout-equivalence SYNTH_RTL='$(ECO3_RTL_L2)'
+
+l2-reference-equivalence:
+	$(call CHECK_EQUIVALENCE,$(L2_BUILD)/equivalence_reference,$(L2_REFERENCE_NETLIST))
+
+l2-layout-equivalence:
+	$(call CHECK_NETLIST_EQUIVALENCE,$(L2_BUILD)/equivalence,$(L2_BUILD)/reference.v,$(L2_WORK)/final.v)
 
 # Hold correlation of the flow's figures with sign-off's, per endpoint at
 # FF: the global-route estimate that the last hold repair saw, and the

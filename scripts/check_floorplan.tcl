@@ -416,14 +416,21 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$open_supply == 0}] supply_pins "$open_supply unconnected supply pins"
 
-# Follow a net through buffers and inverters, as repair adds them, to the pins
-# that it reaches, each with the number of inversions on the way
+# Follow a net through buffers and inverters, as repair adds them, and
+# through a gate whose output follows it in shift, to the pins that it
+# reaches, each with the number of inversions on the way
+source [file join [file dirname [info script]] scan_trace.tcl]
 proc reached {net} {
   set found {}
   set nets [list [list $net 0]]
+  set visited [dict create]
   while {[llength $nets] > 0} {
     set nets [lassign $nets entry]
     lassign $entry net inversions
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
     foreach bterm [$net getBTerms] {
       lappend found [list port $bterm $inversions]
     }
@@ -437,6 +444,8 @@ proc reached {net} {
         lappend nets [list [[$inst findITerm Y] getNet] $inversions]
       } elseif {[regexp {^(INV|CKINV)} $master]} {
         lappend nets [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      } elseif {[shift_follows $inst $net]} {
+        lappend nets [list [[$inst findITerm Y] getNet] $inversions]
       } else {
         lappend found [list pin $iterm $inversions]
       }

@@ -1,18 +1,18 @@
 # Vavau-DOA ECO 2 sign-off configuration
-# The grade's limits, under ECO 2's name. ECO 2 changes only the wiring of
-# the spare base, so the supply grid and release 1.1's bumps serve. The RTL
-# and testbench are the doubly patched copy (ECO 1, then ECO 2); the bench
-# clocks clk_core at 624 ps.
+# Grade 1600 as delivered: the grade's limits, under ECO 2's name. ECO 2 and
+# ECO 3 change only the wiring of the spare base, so the supply grid and
+# release 1.1's bumps serve. The RTL and testbench are the copy patched by
+# ECO 1, ECO 2 and ECO 3; the bench clocks clk_core at 624 ps.
 include = ["signoff/vavau_doa_1600-eco2.limits.toml", "signoff/vavau_doa.bumps.toml"]
 name = "vavau_doa_1600-eco2"
-design = "eco/eco2/design.json"
+design = "eco/eco3/design_1600.json"
 
 # The tester drives both clocks in phase in shift mode; in func the
 # constraints time them apart, so they stay unrelated there
 related_clocks = [["clk_core", "hclk"]]
 
 [files]
-synth = "build/eco2/synth/vavau_doa.v"
+synth = "build/eco3/g1600/synth/vavau_doa.v"
 def = "build/eco2/flow/final.def"
 gds = "build/eco2/flow/final.gds"
 
@@ -45,8 +45,15 @@ reason = "the scan chains are stitched after global placement and again by leaf 
 # make eco2-bench-faults runs them in CI on the RTL and on planted faults.
 [[extra_bench]]
 top = "vavau_doa_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/eco2/src/tb/vavau_doa_tb_pkg.sv", "build/eco2/src/tb/vavau_doa_protocol.sv", "build/eco2/src/tb/vavau_doa_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/eco3/g1600/src/tb/vavau_doa_tb_pkg.sv", "build/eco3/g1600/src/tb/vavau_doa_protocol.sv", "build/eco3/g1600/src/tb/vavau_doa_tb.sv"]
 plusargs = ["+test=sat_guard_reset", "+test=sat_guard_results", "+test=sat_guard_window", "+test=sat_guard_mix", "+test=sat_guard_core_reset", "+test=sat_guard_ahb_reset"]
+
+# ECO 3's test of the port handshakes in a core reset, a run of the same
+# bench beside the others
+[[extra_bench]]
+top = "vavau_doa_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/eco3/g1600/src/tb/vavau_doa_tb_pkg.sv", "build/eco3/g1600/src/tb/vavau_doa_protocol.sv", "build/eco3/g1600/src/tb/vavau_doa_tb.sv", "build/eco3/g1600/src/tb/vavau_doa_reset_checker.sv"]
+plusargs = ["+test=reset_handshake"]
 
 # Power over the saturated part of the workload run
 [power]
@@ -120,7 +127,7 @@ reason = "the acceptance flag and the status snapshot are held in clk_core from 
 start = "build/spares/flow/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "ECO 2 rewires spare cells of the spare base and routes only the changed nets"
+reason = "ECO 2 and ECO 3 rewire spare cells of the spare base and route only the changed nets"
 
 # Size of the change: no cell added, removed, moved or resized
 [[goal]]

@@ -1,15 +1,17 @@
 # Vavau-DOA ECO 1 sign-off configuration
+# Grade 1475 as delivered: release 1.1's layout with ECO 1 and ECO 3, from
+# the RTL and testbench patched by both
 # The ECO leaves the supply grid as it is, so release 1.1's bumps serve
 include = ["signoff/vavau_doa.limits.toml", "signoff/vavau_doa.bumps.toml"]
 name = "vavau_doa-eco1"
-design = "eco/design.json"
+design = "eco/eco3/design_1475.json"
 
 # The tester drives both clocks in phase in shift mode; in func the
 # constraints time them apart, so they stay unrelated there
 related_clocks = [["clk_core", "hclk"]]
 
 [files]
-synth = "build/eco/synth/vavau_doa.v"
+synth = "build/eco3/g1475/synth/vavau_doa.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
@@ -35,6 +37,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement and again by leaf clock group once the clock tree stands, and the ECO puts its new flops on them"
+
+# ECO 3's test of the port handshakes in a core reset, a run of the same
+# bench beside the others
+[[extra_bench]]
+top = "vavau_doa_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/eco3/g1475/src/tb/vavau_doa_tb_pkg.sv", "build/eco3/g1475/src/tb/vavau_doa_protocol.sv", "build/eco3/g1475/src/tb/vavau_doa_tb.sv", "build/eco3/g1475/src/tb/vavau_doa_reset_checker.sv"]
+plusargs = ["+test=reset_handshake"]
 
 # Power over the saturated part of the workload run
 [power]
@@ -95,9 +104,10 @@ from = ["u_config.u_core.status_valid", "u_config.u_core.table_accepted", "u_con
 to = ["u_config.u_ahb.bridge_okay", "u_config.u_ahb.ahb_hrdata"]
 reason = "the acceptance flag and the status snapshot are held in clk_core from the acknowledge toggle until the next request"
 
-# Release 1.1's routed database as the start. The new flops join the
-# clock tree as sinks of existing leaf nets; no other cell of the tree, no
-# pin and no placed cell changes.
+# Release 1.1's routed database as the start. The new flops of ECO 1 and
+# ECO 3 join the clock tree as sinks of existing leaf nets, and ECO 3's
+# cells take the place of fill cells; no other cell of the tree, no pin and
+# no placed cell changes.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -125,9 +135,10 @@ except = [
   "u_decision.threshold_sample[18]$_DFFE_PP_",
   "u_decision.threshold_sample[19]$_DFFE_PP_",
   "u_decision.threshold_sample[20]$_DFFE_PP_",
-  "u_decision.threshold_sample[21]$_DFFE_PP_"
+  "u_decision.threshold_sample[21]$_DFFE_PP_",
+  "u_config.core_rst_n$_DFF_P_"
 ]
-reason = "the 24 flops of T and S bits [21:16] that ECO 1 adds are new sinks of existing leaf clock nets"
+reason = "the 24 flops of T and S bits [21:16] that ECO 1 adds, and ECO 3's flop of the core reset, are new sinks of existing leaf clock nets"
 
 # Size of the change
 [[goal]]

@@ -1,18 +1,18 @@
 # Vavau-DOA two-lane derivative sign-off configuration
 # The block's limits at L = 2, with the derivative's own outline, power and
 # cell-area goals. The RTL is ECO 2's doubly patched copy with the
-# derivative's patch, and the bench is ECO 2's with the derivative's bench
-# patch.
+# derivative's patch and ECO 3's, and the bench is ECO 2's with the
+# derivative's bench patch and ECO 3's.
 include = ["signoff/vavau_doa_l2.limits.toml", "signoff/vavau_doa_l2.bumps.toml"]
 name = "vavau_doa_l2"
-design = "l2/design.json"
+design = "eco/eco3/design_l2.json"
 
 # The tester drives both clocks in phase in shift mode; in func the
 # constraints time them apart, so they stay unrelated there
 related_clocks = [["clk_core", "hclk"]]
 
 [files]
-synth = "build/l2/synth/vavau_doa.v"
+synth = "build/eco3/l2/synth/vavau_doa.v"
 def = "build/l2/flow/final.def"
 gds = "build/l2/flow/final.gds"
 
@@ -45,13 +45,19 @@ reason = "the scan chains are stitched after global placement, and again by leaf
 # on ECO 2's RTL and on planted faults of the field.
 [[extra_bench]]
 top = "vavau_doa_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/l2/bench/tb/vavau_doa_tb_pkg.sv", "build/l2/bench/tb/vavau_doa_protocol.sv", "build/l2/bench/tb/vavau_doa_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/eco3/l2/src/tb/vavau_doa_tb_pkg.sv", "build/eco3/l2/src/tb/vavau_doa_protocol.sv", "build/eco3/l2/src/tb/vavau_doa_tb.sv"]
 plusargs = ["+test=sat_guard_reset", "+test=sat_guard_results", "+test=sat_guard_window", "+test=sat_guard_mix", "+test=sat_guard_core_reset", "+test=sat_guard_ahb_reset"]
 
 [[extra_bench]]
 top = "vavau_doa_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/l2/bench/tb/vavau_doa_tb_pkg.sv", "build/l2/bench/tb/vavau_doa_protocol.sv", "build/l2/bench/tb/vavau_doa_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/eco3/l2/src/tb/vavau_doa_tb_pkg.sv", "build/eco3/l2/src/tb/vavau_doa_protocol.sv", "build/eco3/l2/src/tb/vavau_doa_tb.sv"]
 plusargs = ["+test=lane_count_reset", "+test=lane_count_core_reset", "+test=lane_count_ahb_reset", "+test=lane_count_in_reset"]
+
+# ECO 3's test of the port handshakes in a core reset
+[[extra_bench]]
+top = "vavau_doa_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/eco3/l2/src/tb/vavau_doa_tb_pkg.sv", "build/eco3/l2/src/tb/vavau_doa_protocol.sv", "build/eco3/l2/src/tb/vavau_doa_tb.sv", "build/eco3/l2/src/tb/vavau_doa_reset_checker.sv"]
+plusargs = ["+test=reset_handshake"]
 
 # Power over the saturated part of the workload run
 [power]

@@ -54,7 +54,8 @@ $(ECO2_BUILD)/flow.env: flow/config.mk flow/config_1600.mk $(SPARES_CONFIG)
 	  print-ROUTE_ADJUST_M2 print-ROUTE_ADJUST_M3 print-ROUTE_ADJUST_M4_M5 print-ROUTE_ADJUST_M6_M7 \
 	  | sed -n "s/^\([A-Z0-9_]*\): \(.*\)/\1='\2'/p" > $@
 
-# Final report, drop analysis and GDS by the flow's last stage
+# Final report, drop analysis and GDS by the flow's last stage, after ECO
+# 3's gates (eco/eco3/eco3.mk)
 ECO2_KEEP = $(foreach stage,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc \
   4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc,-o $(ECO2_RESULTS)/$(stage))
 ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SPARES_CONFIG) \
@@ -64,7 +65,7 @@ ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 eco2-final: $(ECO2_WORK)/final.gds
 
-$(ECO2_WORK)/final.gds: $(ECO2_STAGES)/2_route.odb flow/supply_rc.tcl flow/supply_drop.tcl
+$(ECO2_WORK)/final.gds: $(ECO3_BUILD)/g1600/2_route.odb flow/supply_rc.tcl flow/supply_drop.tcl
 	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
 	mkdir -p $(ECO2_RESULTS)
 	cp $< $(ECO2_RESULTS)/5_route.odb
@@ -105,51 +106,57 @@ $(ECO2_BUILD)/layout.png: flow/picture_spares.py | $(ECO2_WORK)/final.gds
 # Release 1.1's own target checks on the ECO layout
 ECO2_CHECK_VARS = DFT_BUILD=$(ECO2_BUILD)/dft DFT_RESULTS=$(ECO2_RESULTS) DFT_PLACED=$(ECO2_RESULTS)/6_final.odb \
   DFT_FINAL=$(ECO2_WORK)/final.def DFT_FLOORPLAN_DEF=$(ECO2_WORK)/final.def DFT_CORNER_LIBS=$(ECO2_WORK)/corner_libs.env \
-  DFT_ROUTED=$(ECO2_RESULTS)/6_final.odb DFT_ROUTED_SPEF=$(ECO2_WORK)/6_final.spef DFT_RTL='$(ECO2_RTL)' \
+  DFT_ROUTED=$(ECO2_RESULTS)/6_final.odb DFT_ROUTED_SPEF=$(ECO2_WORK)/6_final.spef DFT_RTL='$(ECO3_RTL_1600)' \
   DFT_SDC=$(GRADE_SDC) LOOP_TIMING=$(ECO2_WORK)/6_final_timing.rpt LOOP_FLOORS='$(GRADE_LOOP_FLOORS)' \
   UTILISATION_MAX=$(GRADE_UTILISATION_MAX)
 
 eco2-checks: | $(ECO2_WORK)/final.gds
 	$(MAKE) --no-print-directory checks $(ECO2_CHECK_VARS)
 
-# Routed layout gate, from the route stage's log and report
+# Routed layout gate, from the route stages of ECO 2 and of ECO 3
 eco2-check-route: | $(ECO2_WORK)/final.gds
-	LAYOUT_LEFS='$(LAYOUT_LEFS)' CHECK_DRC_REPORT=$(ECO2_STAGES)/2_route_drc.rpt \
-	  CHECK_GRT_LOG=$(ECO2_STAGES)/2_route.log \
-	  CHECK_TIMING='$(ECO2_WORK)/6_final_timing.rpt $(ECO2_WORK)/6_final_shift_timing.rpt' \
-	  CHECK_DEF=$(ECO2_WORK)/final.def CHECK_PENDING=signoff/pending \
-	  openroad -no_init -threads 4 -exit scripts/check_route.tcl
+	for stage in $(ECO2_STAGES)/2_route $(ECO3_BUILD)/g1600/2_route; do \
+	  LAYOUT_LEFS='$(LAYOUT_LEFS)' CHECK_DRC_REPORT=$${stage}_drc.rpt CHECK_GRT_LOG=$$stage.log \
+	    CHECK_TIMING='$(ECO2_WORK)/6_final_timing.rpt $(ECO2_WORK)/6_final_shift_timing.rpt' \
+	    CHECK_DEF=$(ECO2_WORK)/final.def CHECK_PENDING=signoff/pending \
+	    openroad -no_init -threads 4 -exit scripts/check_route.tcl || exit 1; \
+	done
 
 # The floorplan check with the spare count and reach on the ECO layout
 eco2-check-floorplan: | $(ECO2_WORK)/final.gds
 	CHECK_DEF=$(ECO2_WORK)/final.def CHECK_STAGE=final LAYOUT_LEFS='$(LAYOUT_LEFS)' FLOW_CONFIG=$(SPARES_CONFIG) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Equivalence of the ECO's last netlist with the doubly patched RTL, in two
-# proofs: the synthesised netlist against the RTL, then the layout's netlist
-# against the synthesised one with its four new registers under the names
-# of the spares that carry them. The spares' names share nothing with the
-# RTL's, and a proof straight from the RTL found no relation between the
-# registers (run R45).
+# Equivalence of the last netlist with the RTL of ECO 1, ECO 2 and ECO 3,
+# in two proofs: the synthesised netlist of that RTL against it, then the
+# layout's netlist against the synthesised one with the new registers of
+# ECO 2 and ECO 3 under the names of the spares that carry them. The spares'
+# names share nothing with the RTL's, and a proof straight from the RTL
+# found no relation between the registers (run R45).
+ECO2_REFERENCE_NETLIST = $(ECO3_BUILD)/g1600/synth/vavau_doa.v
+
 .PHONY: eco2-equivalence eco2-equivalence-fails
-eco2-equivalence: eco/eco2/reference.py $(ECO2_SYNTH_NETLIST) | $(ECO2_WORK)/final.gds
-	$(MAKE) --no-print-directory eco2-reference-equivalence SYNTH_RTL='$(ECO2_RTL)' SYNTH_STAGES=$(ECO2_SYNTH_DIR)/stages
-	python3 eco/eco2/reference.py $(ECO2_SYNTH_NETLIST) $(ECO2_STAGES)/1_connect.spares $(ECO2_BUILD)/reference.v
-	$(MAKE) --no-print-directory eco2-layout-equivalence SYNTH_RTL='$(ECO2_RTL)'
+eco2-equivalence: eco/eco2/reference.py $(ECO2_REFERENCE_NETLIST) | $(ECO2_WORK)/final.gds
+	$(MAKE) --no-print-directory eco2-reference-equivalence SYNTH_RTL='$(ECO3_RTL_1600)' \
+	  SYNTH_STAGES=$(ECO3_BUILD)/g1600/synth/stages
+	cat $(ECO2_STAGES)/1_connect.spares $(ECO3_BUILD)/g1600/1_connect.cells > $(ECO2_BUILD)/spares.txt
+	python3 eco/eco2/reference.py $(ECO2_REFERENCE_NETLIST) $(ECO2_BUILD)/spares.txt $(ECO2_BUILD)/reference.v
+	$(MAKE) --no-print-directory eco2-layout-equivalence SYNTH_RTL='$(ECO3_RTL_1600)'
 
 .PHONY: eco2-reference-equivalence eco2-layout-equivalence
 eco2-reference-equivalence:
-	$(call CHECK_EQUIVALENCE,$(ECO2_BUILD)/equivalence_reference,$(ECO2_SYNTH_NETLIST))
+	$(call CHECK_EQUIVALENCE,$(ECO2_BUILD)/equivalence_reference,$(ECO2_REFERENCE_NETLIST))
 
 eco2-layout-equivalence:
 	$(call CHECK_NETLIST_EQUIVALENCE,$(ECO2_BUILD)/equivalence,$(ECO2_BUILD)/reference.v,$(ECO2_WORK)/final.v)
 
 # Show that the second proof fails on a copy whose one-target gate takes
 # one of its three A inputs from the unguarded term
-eco2-equivalence-fails: $(ECO2_SYNTH_NETLIST) | $(ECO2_WORK)/final.gds
-	python3 eco/eco2/reference.py $(ECO2_SYNTH_NETLIST) $(ECO2_STAGES)/1_connect.spares $(ECO2_BUILD)/reference.v
+eco2-equivalence-fails: $(ECO2_REFERENCE_NETLIST) | $(ECO2_WORK)/final.gds
+	cat $(ECO2_STAGES)/1_connect.spares $(ECO3_BUILD)/g1600/1_connect.cells > $(ECO2_BUILD)/spares.txt
+	python3 eco/eco2/reference.py $(ECO2_REFERENCE_NETLIST) $(ECO2_BUILD)/spares.txt $(ECO2_BUILD)/reference.v
 	python3 scripts/faults/unguard.py $(ECO2_WORK)/final.v $(ECO2_STAGES)/1_connect.spares $(ECO2_BUILD)/spoiled.v
-	$(MAKE) --no-print-directory eco2-spoiled-equivalence SYNTH_RTL='$(ECO2_RTL)'
+	$(MAKE) --no-print-directory eco2-spoiled-equivalence SYNTH_RTL='$(ECO3_RTL_1600)'
 	@echo "eco2-equivalence-fails: the check did not pass on the unguarded input"
 
 .PHONY: eco2-spoiled-equivalence
