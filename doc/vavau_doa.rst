@@ -2208,3 +2208,108 @@ with the hold-buffer count held to 7% of the placed cells (DR-30) and the
 utilisation to the area goal, (7,080 + 7,374) / 21,294 = 67.9%. One ``make
 signoff`` signs off release 1.1, ECO 1, the grade, the spare base, ECO 2 and
 the derivative.
+
+ECO 3: stream ports in a core reset (release 1.6)
+--------------------------------------------------
+
+The core reset synchroniser asserts the reset of the core after the second
+clk_core edge that follows the fall of rst_core_n, and every core register
+is cleared on the third edge. The two stream port registers,
+s_axis_det_tready in the input stage and m_axis_res_tvalid in the
+decision, were cleared on that edge too, so they were still high in the
+cycle before it. A beat or a result offered in that cycle completed its
+handshake on the third edge, the edge on which the logic behind the port
+was reset, and the input stage dropped a beat that the source counted as
+delivered. Release 1.6 mends this on every delivered layout: grade 1475
+(ECO 1 on release 1.1), grade 1600 (ECO 2 on the spare base) and the
+two-lane derivative. Release 1.1, release 1.3's grade and the spare base
+serve only as bases and keep the fault. The runs are R63 to R65
+(Vavau-DOA runs, R63 onwards).
+
+Design
+~~~~~~
+
+The synchroniser's output now clears only the two port registers, and a
+third flop passes it to the rest of the core one edge later. The ports
+still fall on the third edge after the pin, within three clk_core cycles,
+and the logic behind them enters reset on the fourth. A handshake on the
+third edge is therefore taken by logic that is still running, and the
+detection or result is then abandoned by the reset with everything else
+in flight. On release, the port registers leave reset with the logic,
+since their reset is the OR of both. The interface specification gives
+the bound and the rule (section Resets).
+
+Two other mends were tried and dropped:
+
+* Gating both ports with the synchroniser's output makes them fall on the
+  second edge, but the path from that flop in the configuration unit to
+  m_axis_res_tvalid on the east edge must fit the 270 ps output budget.
+  On grade 1600 it missed by 112 ps from the leaves of the reset tree
+  (R63) and by 29 to 35 ps from the flop itself with spare repeaters
+  (R64). It would also have made the synchroniser's flop, 36 ps later than
+  the mean clock arrival, a register on a port path.
+* Clearing the port registers from the synchroniser's first flop would
+  feed logic from a flop that resolves the pin.
+
+Patches and stages
+~~~~~~~~~~~~~~~~~~
+
+The RTL change is one patch for each configuration (eco/eco3/rtl_1475.patch,
+rtl_1600.patch and rtl_l2.patch), since the three copies differ around its
+lines. It adds the flop core_rst_n in vavau_config, the output port_rst_n
+to the input stage and the decision, and the second reset of the two
+port registers. ``make eco3-source`` applies it and the test patch to a
+copy of each configuration in build/eco3, and ``make eco3-synth``
+synthesises the copies as the references of the change.
+
+The stage eco/eco3/connect.tcl runs on each routed database before its
+final stage: after ECO 1's route stage on grade 1475, after ECO 2's on
+grade 1600, and after the hold repair of the derivative's flow. It takes
+an inverter and a flop by the synchroniser's last flop, moves the reset
+tree onto the new flop, and leaves the tree's one scan link behind the
+synchroniser. Each port register is then cleared through its scan mux: its
+scan enable becomes scan_en OR the reset, and its scan input the chain
+link AND scan_en, which is 0 outside shift. A gate on their D paths would
+have cost about 40 ps where grade 1600's tready path from
+s_axis_det_tlast has +22 ps (R64). The reset reaches the far register
+through BUFx4 repeaters, one for each 60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - cells
+     - route
+   * - grade 1475
+     - eight new cells (INVx1, SDFHx1, two OR2x2, two AND2x2, two BUFx4)
+       on freed fill sites; the flop joins the synchroniser's clock leaf
+       and scan enable and the link of a shortest chain
+     - ECO 1's route stage, since a new cell may stand under wires that
+       must make way
+   * - grade 1600
+     - eight spares (inv, flop, four ao22, two buf); no instance added
+     - the changed nets alone with every other net held, as for ECO 2
+   * - derivative
+     - eight spares, as for grade 1600
+     - as for grade 1600
+
+The own checks trace the chains through a gate whose output follows the
+chain link, or scan_en, while scan_en is 1, so the port registers stay on
+their chains and reached from scan_en. The derivative's equivalence is two
+proofs through its reference, as ECO 2's, since its new flop is a spare.
+
+Tests of the change
+~~~~~~~~~~~~~~~~~~~
+
+The run reset_handshake (eco/eco3/tb.patch) was written from the interface
+specification by an author who had not read the RTL patches. It drops
+rst_core_n at 16 phases of a clk_core period with a beat offered and a
+result held at the port, raises m_axis_res_tready during the reset in half
+of them, and checks that both ports are low from the third edge until the
+core has left reset and that the block works afterwards. A checker bound
+to the input stage and the decision (tb/vavau_doa_reset_checker.sv, in the
+run's file list only) fails on any handshake while their reset is low.
+Seen at the ports alone, the old and the new designs behave alike, so only
+the checker tells them apart. ``make eco3-bench-faults`` runs the test on
+each configuration with and without the change: it passes with it and
+fails through the checker without it.

@@ -575,3 +575,30 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - unchanged
      - r14_derivative.rst
+   * - R63
+     - ECO 3 with both ports gated from the reset tree's nearest leaf, to the final stage on all three delivered layouts
+     - -30.1 (grade 1475), -112.5 (grade 1600), -21.5 (derivative) at SS
+     - -39.3, -210.8, -21.5
+     - +8.2 at FF
+     - 0
+     - 0
+     - unchanged
+     - r15_eco3.rst
+   * - R64
+     - ECO 3 with both ports gated from the synchroniser's flop and repeaters, to the final stage; then the third flop with a gate on the port registers' D paths (grade 1600, scratch)
+     - -38.4 (grade 1475), -28.7 (grade 1600) at SS; -18.4 on the D path
+     - -38.4, -28.7
+     - +8.2 at FF
+     - 0
+     - 0
+     - unchanged
+     - r15_eco3.rst
+   * - R65
+     - ECO 3 with the third flop and the clear through the scan mux, to the final stage on all three layouts, own checks and equivalence
+     - +25.8, +22.4, +37.2 at SS
+     - 0
+     - +11.0, +8.2, +12.3 at FF
+     - 0
+     - 0
+     - grade 1475 eight new cells, the others spares only
+     - r15_eco3.rst

@@ -80,6 +80,20 @@ $(ECO3_BUILD)/g1600/2_route.odb: $(ECO2_STAGES)/2_route.odb $(ECO3_STAGE_SCRIPTS
 	$(call eco3_connect,$<,$(ECO3_BUILD)/g1600,spare,$(ECO2_BUILD)/flow.env)
 	$(call eco3_route_held,$(ECO3_BUILD)/g1600,$@,$(ECO2_BUILD)/flow.env)
 
+# Pictures of grade 1600 and of the derivative with the islands and the
+# used spares marked, ECO 2's and ECO 3's on grade 1600
+.PHONY: eco3-pictures
+eco3-pictures: $(ECO3_BUILD)/layout_g1600.png $(ECO3_BUILD)/layout_l2.png
+
+$(ECO3_BUILD)/layout_g1600.png: flow/picture_spares.py | $(ECO2_WORK)/final.gds
+	cat $(ECO2_STAGES)/1_connect.spares $(ECO3_BUILD)/g1600/1_connect.cells > $(ECO3_BUILD)/g1600/used_spares.txt
+	LAYOUT_GDS=$(ECO2_WORK)/final.gds LAYOUT_DEF=$(ECO2_WORK)/final.def LAYOUT_PNG=$@ \
+	  MARK_USED=$(ECO3_BUILD)/g1600/used_spares.txt QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_spares.py
+
+$(ECO3_BUILD)/layout_l2.png: flow/picture_spares.py | $(L2_WORK)/final.gds
+	LAYOUT_GDS=$(L2_WORK)/final.gds LAYOUT_DEF=$(L2_WORK)/final.def LAYOUT_PNG=$@ \
+	  MARK_USED=$(L2_WORK)/eco3/1_connect.cells QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_spares.py
+
 endif
 
 # Connect the change on a routed database: $(1) the database, $(2) the

@@ -1,0 +1,141 @@
+R63 onwards: ECO 3, the stream ports in a core reset
+=====================================================
+
+The runs that lay out and judge ECO 3 on grade 1475, grade 1600 and the
+two-lane derivative (Vavau-DOA implementation plan, section ECO 3). Layout
+runs used four threads, checks four, equivalence four.
+
+R63: the ports gated from the reset tree
+----------------------------------------
+
+The first RTL patch kept every register on the synchroniser's output and
+gated both ports instead, s_axis_det_tready and m_axis_res_tvalid as the
+AND of their registers and core_rst_n, so that they fall on the second
+edge. The stage put the AND between each register's inverter and its
+output buffer and took core_rst_n from the nearest net of the reset tree.
+Every layout missed setup at SS on the two port paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup at SS, clk_core
+     - failing endpoints
+   * - grade 1475
+     - -30.1 ps
+     - 2
+   * - grade 1600
+     - -112.5 ps
+     - 2
+   * - derivative
+     - -21.5 ps
+     - 1
+
+On grade 1600 the reset reached its nearest leaf through three buffers and
+an inverter of the tree, 286 ps after the synchroniser's clock pin::
+
+  u_config.u_core_reset.stage_2$_DFF_P_/QN  334.39
+  rebuffer5671/Y (BUFx3)                    381.72
+  rebuffer5085/Y (BUFx2)                    437.63
+  rebuffer6133/Y (BUFx3)                    492.92
+  rebuffer2237/Y (INVx8)                    534.73
+  spare_36_ao22_0/Y (AO22x1)                604.73
+  output700/Y (BUFx2)                       640.04
+  s_axis_det_tready (out)                   641.48   required 528.99
+
+R64: the ports gated from the synchroniser's flop
+-------------------------------------------------
+
+The tap moved to the synchroniser's QN, with a NOR of the register's QN
+and the reset by the register and a BUFx4 repeater for each 60 um of the
+way. m_axis_res_tvalid, 139 to 154 um from the flop on the east edge,
+still missed at SS: -38.4 ps on grade 1475 and -28.7 ps on grade 1600.
+Three more placements of the repeaters on grade 1600 (scratch databases,
+extracted and timed alone) did no better: one every 45 um with the first
+by the flop, -71.7 ps; one every 55 um, -34.8 ps; none, -29.1 ps, with the
+flop's QN at 40.6 fF slowing the whole tree to a WNS of -31.7 ps. The
+flop's clock arrives 36 ps after the mean of the port registers', which
+the sign-off's clock check would also have held against it as a port
+register. The gated ports were dropped for a third flop that delays the
+core's reset behind the port registers' (plan, section ECO 3).
+
+A first layout of that mend on grade 1600 added an AO22 to each port
+register's D path. s_axis_det_tready's D path runs from s_axis_det_tlast,
+with its 300 ps input budget, and missed by 18.4 ps::
+
+  s_axis_det_tlast (in)              558.53
+  _095219_/Y (AO331x1)               744.11
+  remap6197/Y (NAND2x1)              765.69
+  spare_45_ao22_0/Y (AO22x1)         808.56
+  u_input.s_axis_det_tready/D        809.23   required 790.82
+
+The clear therefore goes through each register's scan mux, which leaves
+the D paths as they were.
+
+R65: ECO 3 on the three layouts
+-------------------------------
+
+The final stage (eco/eco3/connect.tcl) on each routed database, then each
+layout's final stage. Both stream port registers take their clear through
+the scan mux. The changed nets routed with no router violation and no
+overflow on each layout, and the flow's final report by layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - cells
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+     - shift setup SS
+   * - grade 1475
+     - 8 new, 1,236 fill cells replaced
+     - +25.8
+     - +33.3
+     - +181.1
+     - +11.0
+     - +4,738.6
+   * - grade 1600
+     - 8 spares
+     - +22.4
+     - +30.0
+     - +154.9
+     - +8.2
+     - +4,740.1
+   * - derivative
+     - 8 spares
+     - +37.2
+     - +26.3
+     - +178.8
+     - +12.3
+     - +4,745.8
+
+On grade 1600 the worst setup path is the same before and after the
+change, g_lane[1]'s diff_im_3[15], at +22.44 ps in both databases
+extracted and timed alone, and the paths of the change have at least
++258 ps of setup at SS and +38 ps of hold at FF. The derivative's figures
+are within 0.1 ps of R59's report. A second build gave the same three
+final DEFs.
+
+What failed on the way, and its fix:
+
+* The own chain trace stopped at the new AND before each port register's
+  SI (chain_balance: chains of 218 and 1,180 flops on grade 1475), and the
+  floorplan check found two scan enables not reached from scan_en. Both
+  traces now pass a gate whose output follows the chain link, or scan_en,
+  while scan_en is 1; scan_en's own nets are found through its buffers and
+  pairs of inverters.
+* The derivative's layout proved straight from its RTL with ECO 3 ended
+  with exit 2, "no relation between the registers was found", since the
+  new flop is a spare. The check is now two proofs through the reference,
+  as ECO 2's; both end with exit 0. Grade 1475 (its new flop under the
+  register's name) and grade 1600 (through its reference with both ECO 2's
+  and ECO 3's spares renamed) end with exit 0.
+
+Own checks (make eco-checks, eco2-checks and l2-checks, with the route and
+floorplan checks) passed on all three layouts: chains of 1,366 and 1,367
+flops on grade 1475, 1,379 and 1,380 on grade 1600, the scan shift
+simulation through every chain, the four-state reset simulation, clock
+skew, SLVT share and the loop groups.
