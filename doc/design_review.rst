@@ -429,3 +429,55 @@ onwards).
      - At most 7% of the derivative's placed cells, about 3,150 at 45,000.
      - the hold-buffer count on the derivative's layout against 7% of its
        placed cells
+
+Review of ECO 3
+---------------
+
+ECO 3 (release 1.6) delays the core's reset one edge behind the stream
+port registers'. A reviewer who had no part in it read the specification,
+the plan's sections on resets and ECO 3, the interface's sections on the
+streams and resets, and the RTL patches, and worked the resets through
+cycle by cycle: every phase of the fall, pulses seen for one edge or
+missed, resets back to back, each reset alone and both together, the
+first access after each, handshakes on the edge between the two clears,
+STATUS and CORE_IN_RESET in the extra cycle, and scan. No case broke the
+rule that no handshake completes on an edge that resets the logic behind
+its port. Three statements of the documents failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-31
+     - The ports were said to fall "within three clk_core cycles, on the
+       third edge after the fall". A fall 10 ps before a clk_core edge,
+       inside the first flop's setup window, may be sampled one edge later,
+       and the ports then fall 3T + 10 ps after it.
+     - low
+     - The interface counts from the first edge that samples the pin low:
+       two to three cycles after the fall, within four where the fall
+       meets the sampling edge.
+     - reset_handshake at 16 phases of the fall, none on an edge
+   * - DR-32
+     - "A beat or result transferred on that third edge is taken by the
+       core and then abandoned": a result transferred on that edge is
+       delivered to the sink, and nothing abandons it.
+     - low
+     - The interface says a beat is taken and abandoned and a result is
+       delivered.
+     - reset_handshake, which counts the results taken on that edge
+   * - DR-33
+     - No outcome was given for a table write in the core when rst_core_n
+       falls: the core can write the word on the edge on which the bridge
+       reset clears the acknowledge, and the bus then ends with ERROR
+       (release 1.1 alike, one edge earlier).
+     - low
+     - A Resets row: the transfer ends with ERROR, and the word may or may
+       not be written.
+     - not covered by a run; the bench's core_reset run does not write a
+       table as the reset falls

@@ -486,19 +486,22 @@ Resets
    * - event
      - outcome
    * - rst_core_n low
-     - s_axis_det_tready and m_axis_res_tvalid fall within three clk_core
-       cycles, on the third clk_core edge after the fall, and stay low until
-       the core has left reset. From release 1.6 the rest of the core enters
-       reset one edge after the ports, so a beat or result transferred on
-       that third edge is taken by the core and then abandoned with the
-       other detections in flight. On release 1.1, on grade 1600 of release
-       1.3 and on the spare base the core enters reset on that edge, and
-       such a beat is dropped as it is transferred. The staging buffer, the
-       pipelines and the descriptor FIFO are emptied, every detection in
-       flight is abandoned and produces no result, STATUS is cleared, the
-       core copies of run, T and S are cleared, and the core copy of G is
-       set. The tables and THRESHOLD keep their contents.
-       CORE_RESET.CORE_IN_RESET rises within three hclk cycles.
+     - s_axis_det_tready and m_axis_res_tvalid fall on the second clk_core
+       edge after the first edge that samples rst_core_n low, two to three
+       clk_core cycles after the fall (within four where the fall meets the
+       sampling edge), and stay low until the core has left reset. From
+       release 1.6 the rest of the core enters reset one edge after the
+       ports. A beat transferred on the edge on which the ports fall is then
+       taken by the input stage and abandoned with the other detections in
+       flight, and a result transferred on it is delivered. On release 1.1,
+       on grade 1600 of release 1.3 and on the spare base the core enters
+       reset on that edge, and such a beat is dropped as it is transferred.
+       The staging buffer, the pipelines and the descriptor FIFO are
+       emptied, every detection in flight is abandoned and produces no
+       result, STATUS is cleared, the core copies of run, T and S are
+       cleared, and the core copy of G is set. The tables and THRESHOLD
+       keep their contents. CORE_RESET.CORE_IN_RESET rises within three
+       hclk cycles.
    * - rst_core_n high
      - CORE_RESET.CORE_IN_RESET falls within three hclk cycles. The first
        beat offered after the synchronised release is accepted as the first
@@ -519,5 +522,7 @@ Resets
      - the first transfer is handled normally.
    * - a table write in the core when ahb_hresetn falls
      - the word may or may not be written.
+   * - a table write in the core when rst_core_n falls
+     - the transfer ends with ERROR, and the word may or may not be written.
 
 Each reset must be held low for at least 10 ns with both clocks running.

@@ -2231,11 +2231,12 @@ Design
 
 The synchroniser's output now clears only the two port registers, and a
 third flop passes it to the rest of the core one edge later. The ports
-still fall on the third edge after the pin, within three clk_core cycles,
-and the logic behind them enters reset on the fourth. A handshake on the
-third edge is therefore taken by logic that is still running, and the
-detection or result is then abandoned by the reset with everything else
-in flight. On release, the port registers leave reset with the logic,
+still fall on the second edge after the first one that samples the pin
+low, two to three clk_core cycles after the fall, and the logic behind
+them enters reset one edge later. A beat transferred on the edge on which
+the ports fall is therefore taken by an input stage that is still
+running and then abandoned with the other detections in flight, and a
+result transferred on it is delivered. On release, the port registers leave reset with the logic,
 since their reset is the OR of both. The interface specification gives
 the bound and the rule (section Resets).
 

@@ -303,9 +303,9 @@ foreach register_name {u_input.s_axis_det_tready* u_decision.m_axis_res_tvalid*}
     error "ECO connect: [$register getName] has no scan enable or scan input"
   }
   lassign [eco_centre $register] x y
-  lassign [eco_cell ao22 OR2x2_ASAP7_75t_L eco3_${port}_enable $x $y] enable_gate distance
+  lassign [eco_cell ao22 OR2x2_ASAP7_75t_L eco3_${port}_enable_or $x $y] enable_gate distance
   eco_record ${port}_enable $enable_gate $distance
-  lassign [eco_cell ao22 AND2x2_ASAP7_75t_L eco3_${port}_scan_in $x $y] link_gate distance
+  lassign [eco_cell ao22 AND2x2_ASAP7_75t_L eco3_${port}_scan_in_and $x $y] link_gate distance
   eco_record ${port}_scan_input $link_gate $distance
   lassign [eco_centre $enable_gate] gate_x gate_y
 
@@ -316,7 +316,7 @@ foreach register_name {u_input.s_axis_det_tready* u_decision.m_axis_res_tvalid*}
     set fraction [expr {double($index) / ($repeaters + 1)}]
     set point_x [expr {round($reset_x + $fraction * ($gate_x - $reset_x))}]
     set point_y [expr {round($reset_y + $fraction * ($gate_y - $reset_y))}]
-    lassign [eco_cell buf BUFx4_ASAP7_75t_L eco3_${port}_reset_$index $point_x $point_y] repeater distance
+    lassign [eco_cell buf BUFx4_ASAP7_75t_L eco3_${port}_repeater_$index $point_x $point_y] repeater distance
     eco_record ${port}_repeater_$index $repeater $distance
     set next [odb::dbNet_create $block eco3_${port}_reset_$index]
     [$repeater findITerm A] connect $line
