@@ -602,3 +602,30 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - grade 1475 eight new cells, the others spares only
      - r15_eco3.rst
+   * - R66
+     - CI on commit ``847c6d5`` (clean clone, empty HOME): passed in 63 min 42 s beside other runs
+     - as in R65
+     - 0
+     - as in R65
+     - 0
+     - 0
+     - grade 1475, grade 1600 and the derivative as in R65
+     - r15_eco3.rst
+   * - R67
+     - release run on a fresh clone of ``a2fe3c9``: stopped at grade 1475's hand-off views (an instance and a net of one name)
+     - not reached
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - r15_eco3.rst
+   * - R68
+     - release 1.6: ``make signoff`` on a fresh clone of ``7895692`` from an empty build folder; SIGNOFF PASS at the release bars for release 1.1 and grade 1475 with every own check; grade 1600 and the derivative still running at landing with every ended check passed; spare base and release 1.3's grade not run
+     - +30.5 (grade 1475) at SS
+     - 0
+     - +9.9 at FF (grade 1475)
+     - 0
+     - 0
+     - 10,539.5 um2, 149.46 mW (grade 1475)
+     - r15_eco3.rst

@@ -139,3 +139,118 @@ floorplan checks) passed on all three layouts: chains of 1,366 and 1,367
 flops on grade 1475, 1,379 and 1,380 on grade 1600, the scan shift
 simulation through every chain, the four-state reset simulation, clock
 skew, SLVT share and the loop groups.
+
+R66: CI on the first commit of ECO 3
+------------------------------------
+
+``.ci/run`` on a clean clone of ``847c6d5`` with an empty HOME and an empty
+build folder passed (exit 0) in 63 min 42 s, at nice 10 beside a sign-off
+run and the start of a release run on the same machine. It rebuilt grade
+1475, the spare base, grade 1600 and the derivative to the final DEFs of
+R65, the derivative on six threads, and ``make eco3-bench-faults`` gave
+the table below. The C++ compiles of the larger benches (the derivative's,
+23 MB for the bench module) took about 25 minutes each there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - with ECO 3
+     - without it
+   * - grade 1475
+     - passes, 0 of 16 phases failed
+     - fails at the checker (24 handshakes with rst_n low), 0 port faults
+   * - grade 1600
+     - passes
+     - fails at the checker, 0 port faults
+   * - derivative
+     - passes
+     - fails at the checker, 0 port faults
+
+R67: first release run, stopped at grade 1475's views
+-----------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS="--release --record"`` on a fresh clone of
+``a2fe3c9`` stopped before any sign-off: the check of grade 1475's SS
+parasitics for its hand-off views failed::
+
+  handoff: FAULT driver eco3_m_axis_res_tvalid_enable/Y has no parasitics
+  handoff: FAULT driver u_decision.m_axis_res_tvalid$_DFFE_PP_/SE has no parasitics
+  handoff: check of vavau_doa_ss failed with 10 faults
+
+On grade 1475 the connect stage had named each new OR, AND and repeater
+after its output net, and the netlist written for the views then held an
+instance and a net of one name, on which the parasitics did not bind. The
+new cells now end in _or, _and and _repeater_N (``7895692``). Grade
+1475's layout rebuilt with the same timing (+25.8 ps at SS, +11.0 ps hold
+at FF), and its views were built and tried (``make eco-handoff``). Grade
+1600 and the derivative use spares under their own names and did not
+change.
+
+R68: release run of release 1.6
+-------------------------------
+
+``make signoff`` on a fresh clone of ``7895692`` beside the locked files,
+with an empty build folder, eight threads. The first invocation, with
+``SIGNOFF_FLAGS="--release --record"``, built all six layouts and every
+layout's hand-off views and trials from the empty folder in 43 minutes,
+and then each sign-off refused the flags::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The second invocation, ``SIGNOFF_FLAGS=--release`` in the same folder,
+found every layout and view built and ran the sign-offs and own checks.
+Release 1.1 and grade 1475 passed at the release bars, each with every own
+check; each took about 25 and 47 minutes, grade 1475's gate-level
+simulations alone 42 minutes. To finish within the session, the grade's
+run was stopped and the runs of grade 1600 and of the derivative were
+started beside each other on six threads each, with their own checks run
+on the same build; the spare base and release 1.3's grade were left out.
+The six final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - final DEF (first 16 hex digits of its SHA-256)
+     - against R61
+   * - release 1.1
+     - 621299168e164e21
+     - the same
+   * - grade 1475 (ECO 1 and ECO 3)
+     - da1c4f38df557afc
+     - ECO 3
+   * - release 1.3's grade
+     - 139502f08c2eea5c
+     - the same
+   * - spare base
+     - 63717b507c2a1f31
+     - the same
+   * - grade 1600 (ECO 2 and ECO 3)
+     - 679ac9a128a34c5c
+     - ECO 3
+   * - derivative
+     - 3d61e22d87bac608
+     - ECO 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - notes
+   * - release 1.1
+     - SIGNOFF PASS, 30 passed
+     - goals 8 of 8, faults 13 of 13, record 21 of 21; own checks passed
+   * - grade 1475
+     - SIGNOFF PASS, 31 passed
+     - frozen 7 of 7 (144 cells added, 0 moved, 237 nets rerouted), goals
+       12 of 12, faults 3 of 3, record 21 of 21, mutants 28 of 30 and 20
+       of 20; setup +30.5 ps at SS, hold +9.9 ps at FF, 149.46 mW; own
+       checks passed
+   * - grade 1600
+     - still running when the release was landed: 24 checks passed, none failed (lock, placement, grid, size, structure, design, frozen, lvs, parasitics, electrical, slack, corners, crossings, equiv, exceptions, clocks, constrained, sdc, macros, power, coverage, routing, bench, ir)
+     - own checks passed
+   * - derivative
+     - still running when the release was landed: 18 checks passed, none failed (lock, placement, grid, size, structure, design, parasitics, electrical, slack, corners, lvs, equiv, constrained, exceptions, clocks, sdc, routing, crossings)
+     - own checks passed

@@ -15,7 +15,7 @@ hard macro with 18 SRAM macros, in two speed grades: clk_core at 1.475 GHz
 two-lane derivative with 14 SRAM macros, in its own smaller outline, serves
 SoCs whose radar frame holds at most 60,000 cells.
 
-![Routed layout of the two-lane derivative, run R54: the manifold couple in the south-west, each lane's four banks as facing pairs in its column, the decision in the east strip](runs/layout_l2.png)
+![Routed layout of the two-lane derivative with ECO 3, run R65 (make eco3-pictures): the manifold couple in the south-west, each lane's four banks as facing pairs in its column, the decision in the east strip, the 42 spare islands in blue and ECO 3's eight spares in red](runs/layout_l2_eco3.png)
 
 ## Products
 
@@ -25,11 +25,11 @@ either in the same hole, and a two-lane derivative in an outline of its own:
 
 | grade | clk_core at SS | function | sign-off configuration | layout | release |
 |---|---|---|---|---|---|
-| 1475 | 678 ps, 1.475 GHz | T and MIN_SEPARATION | `signoff/vavau_doa_eco1.toml` | ECO 1 on release 1.1's routed database, `build/eco/` | 1.2 |
+| 1475 | 678 ps, 1.475 GHz | T and MIN_SEPARATION | `signoff/vavau_doa_eco1.toml` | ECO 1 and ECO 3 on release 1.1's routed database, `build/eco/` | 1.6 (1.2 without ECO 3) |
 | 1600 | 625 ps, 1.6 GHz | T and MIN_SEPARATION | `signoff/vavau_doa_1600.toml` | its own full flow from ECO 1's RTL, `build/g1600/` | 1.3 |
 | 1600, spare base | 625 ps, 1.6 GHz | release 1.3's | `signoff/vavau_doa_1600_spares.toml` | the grade's flow with 50 spare islands, `build/spares/` | base layers of 1.4 |
-| 1600 with ECO 2 | 625 ps, 1.6 GHz | T, MIN_SEPARATION and SAT_GUARD | `signoff/vavau_doa_1600_eco2.toml` | ECO 2 in metal on the spare base, `build/eco2/` | 1.4 |
-| two-lane derivative | 678 ps, 1.475 GHz | release 1.4's, and the read-only CORE_RESET[7:4] LANE_COUNT = 2; at most 1,088 cycles a detection | `signoff/vavau_doa_l2.toml` | its own full flow in a 180.36 x 125.28 um die, with spares, `build/l2/` | 1.5 |
+| 1600 with ECO 2 | 625 ps, 1.6 GHz | T, MIN_SEPARATION and SAT_GUARD | `signoff/vavau_doa_1600_eco2.toml` | ECO 2 and ECO 3 in metal on the spare base, `build/eco2/` | 1.6 (1.4 without ECO 3) |
+| two-lane derivative | 678 ps, 1.475 GHz | release 1.4's, and the read-only CORE_RESET[7:4] LANE_COUNT = 2; at most 1,088 cycles a detection | `signoff/vavau_doa_l2.toml` | its own full flow in a 180.36 x 125.28 um die, with spares, and ECO 3 on spares, `build/l2/` | 1.6 (1.5 without ECO 3) |
 
 Software tells the parts apart by reading CORE_RESET[7:4], which reads 2 on
 the two-lane derivative and 0 on every other build, and then THRESHOLD
@@ -41,7 +41,96 @@ database is where ECO 1 starts.
 
 ## Status
 
-Release 1.5 adds the two-lane derivative (plan, section Two-lane
+Release 1.6 is ECO 3 (plan, section ECO 3) on the three delivered
+layouts: grade 1475, grade 1600 and the two-lane derivative. A core reset
+cleared the stream port registers s_axis_det_tready and m_axis_res_tvalid
+on the same clk_core edge as the logic behind them, so a beat or result
+could be transferred on the edge that reset its stage. The synchroniser's
+output now clears only the two port registers, and a third flop delays
+the rest of the core's reset by one edge. The ports still fall on the
+same edge as before, two to three clk_core cycles after rst_core_n falls,
+which the interface specification now states with the rule (section
+Resets). Release 1.1, release
+1.3's grade and the spare base only serve as bases: they keep their RTL,
+layouts and figures, and the fault.
+
+Release 1.6 is the code of commit `7895692`. Its release run R68, `make
+signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit beside the
+locked files, built all six layouts from an empty build folder and every
+layout's hand-off views with their trials, and gave SIGNOFF PASS at the
+release bars for release 1.1 and grade 1475, each with every own check.
+The sign-off runs of grade 1600 and of the derivative, started beside
+each other on six threads each in the same build, were still going when
+this release was landed: every check of theirs that had ended had passed
+(the table), and their own checks, run on the same build, passed. The
+spare base and release 1.3's grade were not signed off again in this
+session: their final DEFs in R68 are byte for byte R61's,
+which passed at the release bars. `runs/signoff.csv` keeps R60's figures;
+R68 held the three changed layouts to them within the record's 2%.
+
+| target | specification, limit or goal | grade 1475 (ECO 1 and ECO 3) | grade 1600 (ECO 2 and ECO 3) | derivative with ECO 3 | run or test |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at the release bars | PASS: 31 passed, goals 12 of 12, frozen 7 of 7, faults 3 of 3, record 21 of 21 (R68) | R68 still running at landing: 24 checks passed so far (lock, placement, grid, size, structure, design, frozen, lvs, parasitics, electrical, slack, corners, crossings, equiv, exceptions, clocks, constrained, sdc, macros, power, coverage, routing, bench, ir), none failed | R68 still running at landing: 18 checks passed so far (lock, placement, grid, size, structure, design, parasitics, electrical, slack, corners, lvs, equiv, constrained, exceptions, clocks, sdc, routing, crossings), none failed | R68 |
+| reset rule | no handshake completes while the logic behind its port is in reset; both ports low two to three clk_core cycles after the fall, until the core has left reset (interface specification, section Resets) | reset_handshake passes at 16 phases; fails through the checker without ECO 3 | the same | the same | `make eco3-bench-faults`, R66 |
+| clock | 678 ps (grade 1600: 625 ps) at SS | setup +30.5 ps at SS, +183.1 ps at FF; +4.74 ns shift; TNS 0 | +22.4 ps at SS, +154.9 ps at FF in the flow (R65); R68's slack check passed, 36 of 36 | +37.2 ps at SS, +178.8 ps at FF in the flow (R65); R68's slack check passed, 36 of 36 | R68 |
+| hold | met at SS and FF in both modes | +9.9 ps at FF, +29.4 ps at SS | +8.2 ps at FF, +30.0 ps at SS in the flow (R65) | +12.3 ps at FF, +26.3 ps at SS in the flow (R65) | R68 |
+| size of the change | ECO 1: at most 300 cells added, none moved; ECO 2: none added, removed, moved or resized | 144 cells added (ECO 1's 136 and ECO 3's 8), 0 removed, 0 moved, 237 nets rerouted | 8 spares, no instance added; R68's frozen check passed, 9 of 9 | 8 spares, no instance added (no frozen table) | R68 |
+| power | goals 150.4, 170 and 115 mW at TT on the workload | 149.46 mW | not measured at landing | not measured at landing | R68 |
+| cell area | goals 10,800, 11,200 and 7,080 um2 | 10,539.5 um2 | the same instances as before ECO 3 (11,021.2 um2, R46) | the same instances as before ECO 3 (6,988.2 um2, R59) | R68 |
+| scan | 8 chains balanced within one flop | 1,366 and 1,367 flops | 1,379 and 1,380 | 924 and 925 | own check, R68 |
+| equivalence | final netlist equal to the RTL with ECO 3 | passed | passed, two proofs through the reference | passed, two proofs through the reference | R65, R66 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | not measured at landing | not measured at landing | R68 |
+| router DRC, overflow | none | 0 and 0 (ECO 1's and ECO 3's route stages) | 0 and 0 | 0 and 0 (the flow's and ECO 3's) | route gates |
+
+What changed in release 1.6 (`runs/r15_eco3.rst`):
+
+* `eco/eco3/`: the RTL patch of each configuration, the test patch with
+  the run reset_handshake and a checker bound to the input stage and the
+  decision, the connect stage `connect.tcl`, the rules of the copies,
+  the references, the stages and `make eco3-bench-faults`.
+* ECO 1's and ECO 2's final stages, and the derivative's flow after its
+  hold repair, take ECO 3's database; the sign-off configurations of the
+  three name the RTL and bench with ECO 3 and the reset test. Grade 1475's
+  frozen table lists the new flop as a new sink of an existing leaf.
+* The own checks' chain traces pass a gate whose output follows the chain
+  link, or scan_en, while scan_en is 1. The derivative's equivalence is
+  two proofs through its reference.
+* Documents: the interface's reset rule and bound, and the corrections
+  and additions of the interface specification and integration notes
+  (`ef8e80b`).
+
+What stays open, and what was not done:
+
+* Release 1.6 is not signed off in full: R68's runs of grade 1600 and of
+  the derivative had not ended at landing, and the spare base and release
+  1.3's grade were not run again. `runs/signoff.csv` was not rewritten for
+  the three changed layouts (the sign-off refuses `--record` with
+  `--release`, and no separate record run was made).
+* No run writes a table word as rst_core_n falls (DR-33).
+* Seen at the ports alone, the designs before and after ECO 3 behave the
+  same: the ports fall on the third edge in both, and only the checker
+  bound to the input stage and the decision tells them apart. The
+  sign-off's mutant runs merge the design into one module, where the
+  checker cannot bind, so they check reset_handshake at the ports only.
+* The ports could not be made to fall on the second edge: gating them with
+  the synchroniser's output missed m_axis_res_tvalid's 270 ps budget on
+  grade 1600 (R63, R64).
+* The port registers take their clear through their scan mux, an unusual
+  use: in capture, with the synchroniser's flop loaded 1, they capture 0
+  from the scan input rather than their D.
+* The bound of four and five wait states for STATUS and HIGH halves
+  rests on the two bridge toggle paths taking less than 466 ps together,
+  which the constraints do not bound; the layouts were not measured for
+  it except release 1.1's (about 350 ps).
+* CI took 63 min 42 s on `847c6d5` (R66), against the half-hour aim, beside other runs on
+  the machine; the testbench's C++ compile of the larger benches takes
+  most of it.
+* Open from release 1.5 and earlier: see Release 1.5 below.
+
+## Release 1.5 figures
+
+These are the two-lane derivative's figures as released in 1.5, before
+ECO 3. Release 1.5 adds the two-lane derivative (plan, section Two-lane
 derivative): the block with L = 2, release 1.4's function and a read-only
 lane-count field, laid out by the full flow in its own outline, frozen from
 its first synthesis. The first pass met every target. `make signoff
@@ -329,6 +418,9 @@ its asap7 platform, Yosys, Verilator, KLayout and Python 3.
 | `make l2-hold-correlation` | the derivative's hold correlation, flow against a sign-off run, per endpoint |
 | `make l2-handoff` | the derivative's hand-off views in `build/l2/handoff/`, built, checked and tried |
 | `make l2-picture` | the derivative's layout picture, `build/l2/layout.png` |
+| `make eco3-source eco3-synth` | each delivered configuration's copy with ECO 3 (`build/eco3/g1475/src/`, `g1600/src/`, `l2/src/`) and its synthesised reference |
+| `make eco3-bench-faults` | the reset test on each delivered configuration with ECO 3, where it must pass, and without it, where it must fail |
+| `make eco3-pictures` | grade 1600 and the derivative with the islands and the used spares marked, `build/eco3/layout_*.png` |
 | `make ci` | what CI runs |
 
 The test command is:
@@ -348,7 +440,11 @@ route gate and equivalence, and ECO 2's stages with their route gate and
 the two equivalence proofs and their spoiled copy; and the two-lane
 derivative's bench at L = 2, its lane-count tests on planted faults, its
 flow at full size to GDS, the early check on its placed DEF, its floorplan
-check with its three faults, its route gate and its equivalence. The
+check with its three faults, its route gate and its equivalence. ECO 3
+runs in all three delivered chains: its copies and the reset test with
+and without the change come first, and its stages run inside ECO 1's,
+ECO 2's and the derivative's layouts, whose route gates and equivalence
+cover them. The
 derivative takes its pin order from release 1.1's layout, so its chain
 starts once release 1.1's flow has ended and then runs beside the block's
 chain on six threads of its own. The spare base's flow stands in CI for
