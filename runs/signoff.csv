@@ -23,20 +23,20 @@ vavau_doa-eco1,bench_latency_cycles,1078
 vavau_doa-eco1,bench_paced_cycles_per_detection,544
 vavau_doa-eco1,bench_power_from_ns,45530.1
 vavau_doa-eco1,bench_power_to_ns,56167.9
-vavau_doa-eco1,cell_area_um2,10538.5
+vavau_doa-eco1,cell_area_um2,10539.5
 vavau_doa-eco1,core_area_um2,27078.6
 vavau_doa-eco1,die_area_um2,28544.7
 vavau_doa-eco1,die_aspect_ratio,1.44808
 vavau_doa-eco1,excepted_endpoints,261
 vavau_doa-eco1,exceptions,9
-vavau_doa-eco1,hold_slack_ns,0.009892
+vavau_doa-eco1,hold_slack_ns,0.009851
 vavau_doa-eco1,max_delays_ns,5.056
 vavau_doa-eco1,period_ns,0.678
 vavau_doa-eco1,power_mw,149.465
 vavau_doa-eco1,setup_slack_ns,0.030455
-vavau_doa-eco1,synth_cells,66929
-vavau_doa-eco1,timed_endpoints,57097
-vavau_doa-eco1,wire_length_um,357575
+vavau_doa-eco1,synth_cells,66627
+vavau_doa-eco1,timed_endpoints,57102
+vavau_doa-eco1,wire_length_um,357748
 vavau_doa_1600,bench_cycles_per_detection,523
 vavau_doa_1600,bench_latency_cycles,1078
 vavau_doa_1600,bench_paced_cycles_per_detection,544
@@ -67,14 +67,14 @@ vavau_doa_1600-eco2,die_area_um2,28544.7
 vavau_doa_1600-eco2,die_aspect_ratio,1.44808
 vavau_doa_1600-eco2,excepted_endpoints,263
 vavau_doa_1600-eco2,exceptions,9
-vavau_doa_1600-eco2,hold_slack_ns,0.00512
+vavau_doa_1600-eco2,hold_slack_ns,0.004859
 vavau_doa_1600-eco2,max_delays_ns,4.95
 vavau_doa_1600-eco2,period_ns,0.625
 vavau_doa_1600-eco2,power_mw,162.229
 vavau_doa_1600-eco2,setup_slack_ns,0.025191
-vavau_doa_1600-eco2,synth_cells,68529
-vavau_doa_1600-eco2,timed_endpoints,57405
-vavau_doa_1600-eco2,wire_length_um,373311
+vavau_doa_1600-eco2,synth_cells,68079
+vavau_doa_1600-eco2,timed_endpoints,57407
+vavau_doa_1600-eco2,wire_length_um,373661
 vavau_doa_1600-spares,bench_cycles_per_detection,523
 vavau_doa_1600-spares,bench_latency_cycles,1078
 vavau_doa_1600-spares,bench_paced_cycles_per_detection,544
@@ -105,11 +105,11 @@ vavau_doa_l2,die_area_um2,22595.5
 vavau_doa_l2,die_aspect_ratio,1.43966
 vavau_doa_l2,excepted_endpoints,263
 vavau_doa_l2,exceptions,9
-vavau_doa_l2,hold_slack_ns,0.009226
+vavau_doa_l2,hold_slack_ns,0.009227
 vavau_doa_l2,max_delays_ns,5.056
 vavau_doa_l2,period_ns,0.678
 vavau_doa_l2,power_mw,110.856
-vavau_doa_l2,setup_slack_ns,0.044601
-vavau_doa_l2,synth_cells,42871
-vavau_doa_l2,timed_endpoints,38948
-vavau_doa_l2,wire_length_um,248845
+vavau_doa_l2,setup_slack_ns,0.043878
+vavau_doa_l2,synth_cells,42569
+vavau_doa_l2,timed_endpoints,38950
+vavau_doa_l2,wire_length_um,249122
