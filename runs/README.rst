@@ -621,11 +621,29 @@ on this machine with eight threads for the layout and four for synthesis.
      - 
      - r15_eco3.rst
    * - R68
-     - release 1.6: ``make signoff`` on a fresh clone of ``7895692`` from an empty build folder; SIGNOFF PASS at the release bars for release 1.1 and grade 1475 with every own check; grade 1600 and the derivative still running at landing with every ended check passed; spare base and release 1.3's grade not run
+     - release 1.6: ``make signoff`` on a fresh clone of ``7895692`` from an empty build folder; SIGNOFF PASS at the release bars for release 1.1 and grade 1475 with every own check; the runs of grade 1600 and the derivative stopped before they ended, with every ended check passed, and the spare base and release 1.3's grade not run (all four signed off in R69)
      - +30.5 (grade 1475) at SS
      - 0
      - +9.9 at FF (grade 1475)
      - 0
      - 0
      - 10,539.5 um2, 149.46 mW (grade 1475)
+     - r15_eco3.rst
+   * - R69
+     - release 1.6, the remaining configurations: ``signoff run --release`` in R68's clone and build, moved on to ``1d7e26f``; SIGNOFF PASS for grade 1600 (ECO 2 and ECO 3), the derivative, release 1.3's grade and the spare base, each with every own check
+     - +25.2 (grade 1600), +43.9 (derivative) at SS
+     - 0
+     - +4.9 (grade 1600), +9.2 (derivative) at FF
+     - 0
+     - 0
+     - 11,021.2 um2, 162.23 mW (grade 1600); 6,988.2 um2, 110.86 mW (derivative)
+     - r15_eco3.rst
+   * - R70
+     - ``--record`` on the size, timing and wiring checks of grade 1475, grade 1600 and the derivative: 36 figures written, 16 changed, each by less than 1%
+     - +30.5, +25.2, +43.9 at SS
+     - 0
+     - +9.9, +4.9, +9.2 at FF
+     - 0
+     - 0
+     - 10,539.5, 11,021.2 and 6,988.2 um2
      - r15_eco3.rst

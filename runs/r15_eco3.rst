@@ -249,8 +249,108 @@ The six final DEFs:
        of 20; setup +30.5 ps at SS, hold +9.9 ps at FF, 149.46 mW; own
        checks passed
    * - grade 1600
-     - still running when the release was landed: 24 checks passed, none failed (lock, placement, grid, size, structure, design, frozen, lvs, parasitics, electrical, slack, corners, crossings, equiv, exceptions, clocks, constrained, sdc, macros, power, coverage, routing, bench, ir)
+     - stopped before it ended (signed off in R69): 24 checks passed, none failed (lock, placement, grid, size, structure, design, frozen, lvs, parasitics, electrical, slack, corners, crossings, equiv, exceptions, clocks, constrained, sdc, macros, power, coverage, routing, bench, ir)
      - own checks passed
    * - derivative
-     - still running when the release was landed: 18 checks passed, none failed (lock, placement, grid, size, structure, design, parasitics, electrical, slack, corners, lvs, equiv, constrained, exceptions, clocks, sdc, routing, crossings)
+     - stopped before it ended (signed off in R69): 18 checks passed, none failed (lock, placement, grid, size, structure, design, parasitics, electrical, slack, corners, lvs, equiv, constrained, exceptions, clocks, sdc, routing, crossings)
      - own checks passed
+
+R69: release sign-off of the remaining configurations
+-----------------------------------------------------
+
+The clone of R68 was moved on to ``1d7e26f``, whose code is
+``7895692``'s (it adds only records, documents and pictures), and in the
+same build folder ``signoff run --release`` ran on grade 1600 with ECO 2
+and ECO 3, the derivative, release 1.3's grade and the spare base, one
+at a time on twelve jobs, each followed by its own checks as ``make
+signoff`` runs them (``make eco2-checks eco2-check-route eco2-check-lef
+eco2-check-floorplan`` and the others' equivalents, planted floorplan
+faults included). The final DEFs were R68's: R65's for the two with ECO
+3 (``679ac9a128a34c5c`` and ``3d61e22d87bac608``) and R61's for the
+bases (``139502f08c2eea5c`` and ``63717b507c2a1f31``); every hand-off
+view was R68's. The record compared with was R60's. With R68, every
+configuration of the tree is signed off at the release bars on the code
+of ``7895692``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - notes
+   * - grade 1600 (ECO 2 and ECO 3)
+     - SIGNOFF PASS, 31 passed, in 1 h 5 min
+     - frozen 9 of 9 (0 cells added, removed, moved or resized; 62 nets
+       rerouted), goals 12 of 12, faults 3 of 3, record 21 of 21, mutants
+       28 of 30 and 20 of 20; setup +25.2 ps at SS and +155.5 ps at FF,
+       hold +4.9 ps at FF and +30.0 ps at SS (both on the input path
+       s_axis_det_tuser[9] to u_input.boundary_tag[9]), shift setup
+       +4.74 ns; 162.23 mW, 11,021.2 um2, IR drop 2.68%; own checks passed
+   * - derivative
+     - SIGNOFF PASS, 30 passed, in 1 h 42 min
+     - goals 8 of 8, faults 4 of 4, record 21 of 21, mutants 27 of 30 and
+       20 of 20; setup +43.9 ps at SS and +178.9 ps at FF (both ending at
+       u_input.s_axis_det_tready), hold +9.2 ps at FF and +26.5 ps at SS,
+       shift setup +4.75 ns; 110.86 mW, 6,988.2 um2, IR drop 1.93%; 1,034
+       cycles a detection, 2,124 of latency; own checks passed, their two
+       planted faults rejected
+   * - release 1.3's grade
+     - SIGNOFF PASS, 30 passed, in 20 min
+     - goals 7 of 7, faults 3 of 3, record 21 of 21, mutants 28 of 30;
+       setup +22.8 ps at SS, hold +5.6 ps at FF, 161.22 mW, 10,912.9 um2;
+       own checks passed
+   * - spare base
+     - SIGNOFF PASS, 30 passed, in 21 min
+     - goals 7 of 7, faults 4 of 4, record 21 of 21, mutants 28 of 30;
+       setup +25.2 ps at SS, hold +4.8 ps at FF, 162.23 mW, 11,021.2 um2;
+       own checks passed
+
+Most of each run was the testbench's C++ compiles: in the derivative's
+run, three compiles of the bench module ran side by side for more than
+half an hour each, with the machine's load near 3. Excerpt: ``r69_release_signoff.txt``.
+
+R70: the record of the three changed layouts
+--------------------------------------------
+
+``signoff run --record`` in the working build on grade 1475, grade 1600
+and the derivative, limited with ``--only`` to the checks that give the
+size, timing and wiring figures (placement, size, design, slack,
+constrained, exceptions, routing), beside R69 on three jobs. It wrote 12
+figures for each into ``runs/signoff.csv``; 16 of the 36 changed, all by
+less than 1% of their R60 values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grade 1475
+     - grade 1600
+     - derivative
+   * - synthesised cells
+     - 66,929 to 66,627
+     - 68,529 to 68,079
+     - 42,871 to 42,569
+   * - setup at SS (ns)
+     - 0.030455, the same
+     - 0.025191, the same
+     - 0.044601 to 0.043878
+   * - hold (ns)
+     - 0.009892 to 0.009851
+     - 0.00512 to 0.004859
+     - 0.009226 to 0.009227
+   * - timed endpoints
+     - 57,097 to 57,102
+     - 57,405 to 57,407
+     - 38,948 to 38,950
+   * - wire length (um)
+     - 357,575 to 357,748
+     - 373,311 to 373,661
+     - 248,845 to 249,122
+   * - cell area (um2)
+     - 10,538.5 to 10,539.5
+     - 11,021.2, the same
+     - 6,988.24, the same
+
+The power figures and the bench's figures were not renewed: the power
+check needs the whole bench, and R68 and R69 measured 149.46, 162.23 and
+110.86 mW, within 0.01 mW of R60's, with the bench's cycle counts equal.

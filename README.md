@@ -54,32 +54,43 @@ Resets). Release 1.1, release
 1.3's grade and the spare base only serve as bases: they keep their RTL,
 layouts and figures, and the fault.
 
-Release 1.6 is the code of commit `7895692`. Its release run R68, `make
-signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit beside the
-locked files, built all six layouts from an empty build folder and every
-layout's hand-off views with their trials, and gave SIGNOFF PASS at the
-release bars for release 1.1 and grade 1475, each with every own check.
-The sign-off runs of grade 1600 and of the derivative, started beside
-each other on six threads each in the same build, were still going when
-this release was landed: every check of theirs that had ended had passed
-(the table), and their own checks, run on the same build, passed. The
-spare base and release 1.3's grade were not signed off again in this
-session: their final DEFs in R68 are byte for byte R61's,
-which passed at the release bars. `runs/signoff.csv` keeps R60's figures;
-R68 held the three changed layouts to them within the record's 2%.
+Release 1.6 is the code of commit `7895692`, signed off at the release
+bars on all three delivered layouts:
+
+* R68, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+  `7895692` beside the locked files, built all six layouts from an empty
+  build folder and every layout's hand-off views with their trials, and
+  gave SIGNOFF PASS for release 1.1 and grade 1475, each with every own
+  check. Its runs of grade 1600 and of the derivative were stopped before
+  they ended.
+* R69 ran `signoff run --release` on the other four configurations, one
+  at a time, in the same clone and build folder, moved on to `1d7e26f`
+  (records and documents only beside `7895692`): SIGNOFF PASS for grade
+  1600 with ECO 2 and ECO 3, the derivative, release 1.3's grade and the
+  spare base, each with every own check after it. The six final DEFs were
+  those of R68; the three bases' are byte for byte R61's.
+* R70 renewed `runs/signoff.csv` for the three layouts with `--record`
+  on the checks that give their size, timing and wiring figures (commit
+  `5421037`); the figures moved less than 1%. Power and the bench's
+  figures keep R60's, which R68 and R69 held within 2%.
+
+All six configurations of the tree thus stand signed off at the release
+bars on the code of `7895692` (`runs/r68_release_signoff.txt`,
+`runs/r69_release_signoff.txt`).
 
 | target | specification, limit or goal | grade 1475 (ECO 1 and ECO 3) | grade 1600 (ECO 2 and ECO 3) | derivative with ECO 3 | run or test |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at the release bars | PASS: 31 passed, goals 12 of 12, frozen 7 of 7, faults 3 of 3, record 21 of 21 (R68) | R68 still running at landing: 24 checks passed so far (lock, placement, grid, size, structure, design, frozen, lvs, parasitics, electrical, slack, corners, crossings, equiv, exceptions, clocks, constrained, sdc, macros, power, coverage, routing, bench, ir), none failed | R68 still running at landing: 18 checks passed so far (lock, placement, grid, size, structure, design, parasitics, electrical, slack, corners, lvs, equiv, constrained, exceptions, clocks, sdc, routing, crossings), none failed | R68 |
-| reset rule | no handshake completes while the logic behind its port is in reset; both ports low two to three clk_core cycles after the fall, until the core has left reset (interface specification, section Resets) | reset_handshake passes at 16 phases; fails through the checker without ECO 3 | the same | the same | `make eco3-bench-faults`, R66 |
-| clock | 678 ps (grade 1600: 625 ps) at SS | setup +30.5 ps at SS, +183.1 ps at FF; +4.74 ns shift; TNS 0 | +22.4 ps at SS, +154.9 ps at FF in the flow (R65); R68's slack check passed, 36 of 36 | +37.2 ps at SS, +178.8 ps at FF in the flow (R65); R68's slack check passed, 36 of 36 | R68 |
-| hold | met at SS and FF in both modes | +9.9 ps at FF, +29.4 ps at SS | +8.2 ps at FF, +30.0 ps at SS in the flow (R65) | +12.3 ps at FF, +26.3 ps at SS in the flow (R65) | R68 |
-| size of the change | ECO 1: at most 300 cells added, none moved; ECO 2: none added, removed, moved or resized | 144 cells added (ECO 1's 136 and ECO 3's 8), 0 removed, 0 moved, 237 nets rerouted | 8 spares, no instance added; R68's frozen check passed, 9 of 9 | 8 spares, no instance added (no frozen table) | R68 |
-| power | goals 150.4, 170 and 115 mW at TT on the workload | 149.46 mW | not measured at landing | not measured at landing | R68 |
-| cell area | goals 10,800, 11,200 and 7,080 um2 | 10,539.5 um2 | the same instances as before ECO 3 (11,021.2 um2, R46) | the same instances as before ECO 3 (6,988.2 um2, R59) | R68 |
-| scan | 8 chains balanced within one flop | 1,366 and 1,367 flops | 1,379 and 1,380 | 924 and 925 | own check, R68 |
-| equivalence | final netlist equal to the RTL with ECO 3 | passed | passed, two proofs through the reference | passed, two proofs through the reference | R65, R66 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | not measured at landing | not measured at landing | R68 |
+| sign-off | SIGNOFF PASS at the release bars | PASS: 31 passed, goals 12 of 12, frozen 7 of 7, faults 3 of 3, record 21 of 21 | PASS: 31 passed, goals 12 of 12, frozen 9 of 9, faults 3 of 3, record 21 of 21 | PASS: 30 passed, goals 8 of 8, faults 4 of 4, record 21 of 21 | R68 (grade 1475), R69 |
+| reset rule | no handshake completes while the logic behind its port is in reset; both ports low two to three clk_core cycles after the fall, until the core has left reset (interface specification, section Resets) | reset_handshake passes at 16 phases; fails through the checker without ECO 3 | the same | the same | `make eco3-bench-faults`, R66; the sign-off's bench runs it |
+| clock | 678 ps (grade 1600: 625 ps) at SS | setup +30.5 ps at SS, +183.1 ps at FF; +4.74 ns shift; TNS 0 | +25.2 ps at SS, +155.5 ps at FF; +4.74 ns shift; TNS 0 | +43.9 ps at SS, +178.9 ps at FF; +4.75 ns shift; TNS 0 | R68, R69 |
+| hold | met at SS and FF in both modes | +9.9 ps at FF, +29.4 ps at SS | +4.9 ps at FF, +30.0 ps at SS | +9.2 ps at FF, +26.5 ps at SS | R68, R69 |
+| size of the change | ECO 1: at most 300 cells added, none moved; ECO 2: none added, removed, moved or resized | 144 cells added (ECO 1's 136 and ECO 3's 8), 0 removed, 0 moved, 237 nets rerouted | 0 added, removed, moved or resized; 62 nets rerouted (ECO 2's and ECO 3's, 8 of ECO 3's spares) | 8 spares, no instance added (no frozen table) | R68, R69 |
+| power | goals 150.4, 170 and 115 mW at TT on the workload | 149.46 mW | 162.23 mW | 110.86 mW | R68, R69 |
+| cell area | goals 10,800, 11,200 and 7,080 um2 | 10,539.5 um2 | 11,021.2 um2 | 6,988.2 um2 | R68, R69 |
+| static IR drop | at most 3% per rail | 2.49% | 2.68% | 1.93% | R68, R69 |
+| scan | 8 chains balanced within one flop | 1,366 and 1,367 flops | 1,379 and 1,380 | 924 and 925 | own check, R68, R69 |
+| equivalence | final netlist equal to the RTL with ECO 3 | passed | passed, two proofs through the reference | passed, two proofs through the reference | R65, R66; the sign-off's equiv in R68, R69 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | R68, R69 |
 | router DRC, overflow | none | 0 and 0 (ECO 1's and ECO 3's route stages) | 0 and 0 | 0 and 0 (the flow's and ECO 3's) | route gates |
 
 What changed in release 1.6 (`runs/r15_eco3.rst`):
@@ -101,11 +112,10 @@ What changed in release 1.6 (`runs/r15_eco3.rst`):
 
 What stays open, and what was not done:
 
-* Release 1.6 is not signed off in full: R68's runs of grade 1600 and of
-  the derivative had not ended at landing, and the spare base and release
-  1.3's grade were not run again. `runs/signoff.csv` was not rewritten for
-  the three changed layouts (the sign-off refuses `--record` with
-  `--release`, and no separate record run was made).
+* The sign-off of release 1.6 is in two runs, R68 and R69, not one `make
+  signoff`: R68's invocation was stopped after grade 1475, and R69 ran the
+  other four configurations in the same clone and build folder, whose
+  layouts and views R68 had built.
 * No run writes a table word as rst_core_n falls (DR-33).
 * Seen at the ports alone, the designs before and after ECO 3 behave the
   same: the ports fall on the third edge in both, and only the checker
@@ -120,11 +130,15 @@ What stays open, and what was not done:
   from the scan input rather than their D.
 * The bound of four and five wait states for STATUS and HIGH halves
   rests on the two bridge toggle paths taking less than 466 ps together,
-  which the constraints do not bound; the layouts were not measured for
-  it except release 1.1's (about 350 ps).
+  which the constraints do not bound; no layout was measured for it.
+* Grade 1600's hold margin stays +4.9 ps at FF, on an input path of the
+  detection port that ECO 3 does not touch (the spare base's +4.8 ps, open
+  since release 1.4).
 * CI took 63 min 42 s on `847c6d5` (R66), against the half-hour aim, beside other runs on
   the machine; the testbench's C++ compile of the larger benches takes
-  most of it.
+  most of it. A sign-off run took 20 minutes on each base, and 65 and 102 minutes on
+  grade 1600 and the derivative (R69): grade 1600's equivalence check
+  took 54 minutes, and the derivative's bench compiles most of its run.
 * Open from release 1.5 and earlier: see Release 1.5 below.
 
 ## Release 1.5 figures
