@@ -647,3 +647,12 @@ on this machine with eight threads for the layout and four for synthesis.
      - 0
      - 10,539.5, 11,021.2 and 6,988.2 um2
      - r15_eco3.rst
+   * - R71
+     - CI on commit ``a4280fa`` (clean clone, empty HOME), alone on the machine: passed in 68 min 29 s
+     - as in R69
+     - 0
+     - as in R69
+     - 0
+     - 0
+     - five final DEFs as in R69
+     - r15_eco3.rst

@@ -354,3 +354,14 @@ less than 1% of their R60 values:
 The power figures and the bench's figures were not renewed: the power
 check needs the whole bench, and R68 and R69 measured 149.46, 162.23 and
 110.86 mW, within 0.01 mW of R60's, with the bench's cycle counts equal.
+
+R71: CI on the records of release 1.6
+-------------------------------------
+
+``.ci/run`` on a clean clone of ``a4280fa`` with an empty HOME and an
+empty build folder passed (exit 0) in 68 min 29 s, with no other run on
+the machine. It rebuilt release 1.1,
+grade 1475, the spare base, grade 1600 with ECO 2 and ECO 3 and the
+derivative to the final DEFs of R69 (``621299168e164e21``,
+``da1c4f38df557afc``, ``63717b507c2a1f31``, ``679ac9a128a34c5c``,
+``3d61e22d87bac608``).

@@ -134,9 +134,9 @@ What stays open, and what was not done:
 * Grade 1600's hold margin stays +4.9 ps at FF, on an input path of the
   detection port that ECO 3 does not touch (the spare base's +4.8 ps, open
   since release 1.4).
-* CI took 63 min 42 s on `847c6d5` (R66), against the half-hour aim, beside other runs on
-  the machine; the testbench's C++ compile of the larger benches takes
-  most of it. A sign-off run took 20 minutes on each base, and 65 and 102 minutes on
+* CI took 63 min 42 s on `847c6d5` (R66), beside other runs, and 68 min
+  29 s on `a4280fa` (R71), against the half-hour aim; the testbench's C++
+  compiles of the larger benches take most of it. A sign-off run took 20 minutes on each base, and 65 and 102 minutes on
   grade 1600 and the derivative (R69): grade 1600's equivalence check
   took 54 minutes, and the derivative's bench compiles most of its run.
 * Open from release 1.5 and earlier: see Release 1.5 below.
